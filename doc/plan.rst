@@ -1,0 +1,151 @@
+Raspberry-RMU design plan
+=========================
+
+Raspberry-RMU is the requester memory-operation unit of a socket-link port. It turns AXI5 reads, writes
+and atomics from the compute fabric into link request words, tracks each by a tag, and turns the link's
+responses back into AXI answers in same-ID order. It runs at 1.0 GHz on ASAP7 and is built as eight
+identical slice partitions (``rmu_slice``, instances ``u_slice0`` to ``u_slice7``) and a top (``rmu``).
+What is seen at the ports is specified in the interface specification; this document is the plan inside
+them: units, pipeline, memories, clocks, the interface between the top and the slices, and the floorplan.
+
+Units
+-----
+
+A request passes these units in order.
+
+==================  ========  =================================================================================
+Unit                Level     Job
+==================  ========  =================================================================================
+Ingress             top       AXI input registers, AW/W pairing, request checks, per-ID read and write numbers
+Fence tracker       top       Live count per ID and direction (11 bits), fences, live limit, parking queues
+Error responder     top       Answers unsupported requests with SLVERR in their ID's order, without the link
+Steering            top       One request per cycle to the slice of its line, against per-slice queue credits
+Request queues      slice     Four reads and four writes waiting for a tag or for the combine buffer
+Combine buffer      slice     ``COMBINE_ENTRIES`` open lines that collect partial writes of one ID
+Tag allocator       slice     128 tags, lowest free first; a tag freed in one cycle can be taken in the next
+ORT                 slice     Two 128x64 1R1W macros indexed by tag, written at issue, read at response
+Egress              slice     Link header, word register, request to the egress arbiter
+Egress arbiter      top       One grant per cycle among slices with a word, while a link credit is held
+Response distrib.   top       Eight-word receive buffer; sends the oldest word whose slice has a credit
+Response buffer     slice     Four lines waiting for the ROB port
+ROB                 slice     Four 256x64 single-port macros as one 256 x 256-bit array, row ``{tag, half}``
+Return state        slice     Per tag: ID, number, direction, ready flags; local next-return copies; candidates
+Return arbiter      top       Exact next-return number per ID and direction; grants one R and one B per cycle
+R and B outputs     top       AXI R and B registers with skid buffers for the answers in flight
+Register block      top       ``cfg_clk`` port, request/acknowledge crossing, registers in ``clk``
+==================  ========  =================================================================================
+
+Top to slice interface
+----------------------
+
+Every slice port is registered inside the slice next to its pin, and every top-to-slice wire runs from a
+flop to a flop in one cycle. Buses that several slices drive toward the top (``egr_data``, ``rdat_*``)
+are OR buses: a slice drives zero unless it is sending.
+
+=========================  =====  ===============================================================================
+Slice port                 Dir    Meaning
+=========================  =====  ===============================================================================
+``ctl_slice_id``           in     Slice index, tied at the top; the upper three bits of every link tag
+``ctl_window``             in     Combine window in cycles from ``CONTROL``; 0 turns merging off
+``req_valid``              in     A request for this slice (steering sends at most one per cycle in total)
+``req_kind``               in     Read, write or atomic; reads go to the read queue, the rest to the write queue
+``req_mergeable``          in     The write may merge (see the interface specification)
+``req_line``               in     Line address
+``req_id``, ``req_seq``    in     AXI ID and its read number (reads) or write number (writes and atomics)
+``req_atomic``             in     ``AWATOMIC``; ``req_compare_upper`` the header's compare-upper bit
+``req_data``, ``req_mask``  in    Write data on strobed lanes and strobes; for a read, mask of requested bytes
+``req_read_credit``        out    One pulse each time a read-queue entry frees; likewise ``req_write_credit``
+``egr_request``            out    The slice holds a link word that has not been granted
+``egr_grant``              in     The arbiter granted this slice; the word goes out in the next cycle
+``egr_valid``, ``egr_data``  out  The granted word, for one cycle, the cycle after the grant
+``rsp_valid`` ...          in     A response word for this slice: 7-bit tag, status and payload
+``rsp_credit``             out    One pulse each time a response-buffer line frees
+``rcand_*``                out    R candidate: ID, number, and ``rcand_unordered`` for an atomic's R
+``rcand_grant``            in     The R candidate shown in the previous cycle is granted
+``bcand_*``                out    B candidate: ID, number and response status
+``bcand_grant``            in     The B candidate shown in the previous cycle is granted
+``advance_read_*``         in     The read number of this ID advanced (broadcast, at most two cycles late)
+``advance_write_*``        in     The write number of this ID advanced
+``rdat_*``                 out    R line of a granted candidate, three cycles after its grant is sampled
+=========================  =====  ===============================================================================
+
+Rules on this interface:
+
+- Steering holds a read-queue credit count and a write-queue credit count for each slice, both 4 after
+  reset. The distributor holds a response credit count for each slice, 4 after reset.
+- The egress arbiter never grants one slice in two consecutive cycles, because the slice's request in the
+  cycle after a grant does not yet know of that grant. The return arbiter likewise never grants one
+  slice's R in two consecutive cycles, since a granted line holds the slice's ROB port for two cycles.
+  A B candidate that was just granted may show again in the next cycle with its old number; its number
+  no longer matches, so it is not granted twice.
+- A slice reloads its R and B candidate registers every cycle from its ready lines whose number is at most
+  two ahead of its local copy of the next-return number: distance 0 first, then 1, then 2, rotating among
+  equals. An ungranted candidate is therefore replaced in the next cycle, so two slices cannot block each
+  other with candidates that are not next.
+- An atomic that returns data shows its B candidate only after its R has been granted. Its B grant is then
+  the end of its life, which the fence tracker counts.
+- A merged write returns its B responses one at a time with consecutive numbers; its tag is freed at the
+  grant of the last one.
+
+Pipeline
+--------
+
+Read or full-line write, from the AXI handshake edge (at most 8):
+
+====  ==============================================================================
+Edge  Stage
+====  ==============================================================================
+1     AXI input registers
+2     Ingress and steering register (number, fence check, slice select)
+3     Slice request register, after the north strip
+4     Tag allocated, ORT written, link header built, ``egr_request`` raised
+5     Egress grant, a round trip to the north-strip arbiter in one cycle
+6     Slice egress register drives the north-strip OR bus
+7     Link request register at the east edge, ``lreq_valid`` high
+====  ==============================================================================
+
+Read response, from the ``lrsp`` handshake edge (at most 10):
+
+====  ==============================================================================
+Edge  Stage
+====  ==============================================================================
+1     Response register at the east edge
+2     Slice response register, after the south strip
+3     ORT read and ROB write of the first half
+4     ROB write of the second half; ORT data compared with the local next-return copy; candidate register
+5     Return grant, a round trip to the south-strip arbiter in one cycle
+6, 7  ROB reads of the two halves
+8     Slice R register drives the south-strip OR bus
+9     AXI R register at the west edge, ``axi_rvalid`` high
+====  ==============================================================================
+
+Each path has one spare cycle. The two macro reads (ORT, ROB) have none.
+
+Memories
+--------
+
+===========================  ==========  =========  =====  ===============  ===================
+Macro                        Wrapper     Per slice  Total  Size (um)        Pins
+===========================  ==========  =========  =====  ===============  ===================
+``fakeram_256x64``           ROB         4          32     16.72 x 42.00    left edge, M4
+``fakeregfile_128x64``       ORT         2          16     8.36 x 33.60     left edge, M4
+===========================  ==========  =========  =====  ===============  ===================
+
+The wrappers are ``rmu_ram_sp_256x64`` and ``rmu_ram_1r1w_128x64``. Each macro has the project's own
+simulation model, because the kit's register-file model has other ports than its views and its RAM
+model ORs a write into the old contents. Both macros have typical-only Liberty views, so every figure that
+rests on them is an estimate and carries the 10% derate. Read data appears 218 ps after the clock edge
+in the typical view; setup and hold at the pins are 50 ps each.
+
+ORT row of the first macro: ``{line[41:0], class[1:0], id[4:0], seq[9:0], merge[4:0]}``, where class
+is read, write, atomic store or atomic with data, and ``merge`` holds the merge count less one (so at most
+32 writes share a tag). The second macro holds the byte mask.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and ``cfg_clk`` at 100 MHz, asynchronous to each other. In scan shift both run at
+100 MHz. ``rst_n`` and ``cfg_rst_n`` are synchronized into their own domains with asynchronous
+assertion, and ``rst_n`` also into ``cfg_clk`` for the register port. Logic behind them uses synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. The ``clk`` reset leaves the
+synchronizer and passes a pipeline of registers to the slices, which register it once more at their pin.
