@@ -1,3 +1,8 @@
+// Slice partition of the RMU, one of eight, interleaved by line address.
+// Requests from steering wait in a read and a write queue, take a tag, and leave as link words
+// through the egress word register; partial writes may first merge in the combine buffer. Responses
+// are written to the ROB by tag, and the return state offers the nearest ready line and write
+// response to the return arbiter, sending a granted line onto the R bus three cycles later.
 module rmu_slice
   import rmu_pkg::*;
 (
@@ -62,5 +67,368 @@ module rmu_slice
   output logic [1:0]                    rdat_resp,
   output logic [DATA_WIDTH-1:0]         rdat_data
 );
+
+  // reset and control pin registers
+  logic                    reset_n;
+  logic [SLICE_WIDTH-1:0]  slice_id;
+  logic [WINDOW_WIDTH-1:0] window;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    slice_id <= ctl_slice_id;
+    window <= ctl_window;
+  end
+
+  // Scan chains are stitched after synthesis, so the RTL leaves the test pins unused.
+  assign scan_out = '0;
+
+  // request pin registers
+  logic                   request_valid;
+  logic [1:0]             request_kind;
+  logic                   request_mergeable;
+  logic [LINE_WIDTH-1:0]  request_line;
+  logic [ID_WIDTH-1:0]    request_id;
+  logic [SEQ_WIDTH-1:0]   request_seq;
+  logic [5:0]             request_atomic;
+  logic                   request_compare_upper;
+  logic [DATA_WIDTH-1:0]  request_data;
+  logic [STRB_WIDTH-1:0]  request_mask;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= 1'b0;
+    end
+    else begin
+      request_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      request_kind <= req_kind;
+      request_mergeable <= req_mergeable;
+      request_line <= req_line;
+      request_id <= req_id;
+      request_seq <= req_seq;
+      request_atomic <= req_atomic;
+      request_compare_upper <= req_compare_upper;
+      request_data <= req_data;
+      request_mask <= req_mask;
+    end
+  end
+
+  // advance pin registers
+  // The three grant inputs come from registers in the strip arbiters and are
+  // used here without a pin register, so that each half of the round trip to
+  // the arbiter gets a whole cycle.
+  logic                 egress_grant;
+  logic                 r_grant;
+  logic                 b_grant;
+  logic                 advance_read;
+  logic [ID_WIDTH-1:0]  advance_read_number_id;
+  logic                 advance_write;
+  logic [ID_WIDTH-1:0]  advance_write_number_id;
+
+  assign egress_grant = egr_grant;
+  assign r_grant = rcand_grant;
+  assign b_grant = bcand_grant;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      advance_read <= 1'b0;
+      advance_write <= 1'b0;
+    end
+    else begin
+      advance_read <= advance_read_valid;
+      advance_write <= advance_write_valid;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    advance_read_number_id <= advance_read_id;
+    advance_write_number_id <= advance_write_id;
+  end
+
+  // request queues
+  localparam int READ_ENTRY_WIDTH = LINE_WIDTH + ID_WIDTH + SEQ_WIDTH + STRB_WIDTH;
+  localparam int WRITE_ENTRY_WIDTH = 2 + LINE_WIDTH + ID_WIDTH + SEQ_WIDTH + 6 + 1 + DATA_WIDTH + STRB_WIDTH;
+
+  logic                         read_valid;
+  logic [LINE_WIDTH-1:0]        read_line;
+  logic [ID_WIDTH-1:0]          read_id;
+  logic [SEQ_WIDTH-1:0]         read_seq;
+  logic [STRB_WIDTH-1:0]        read_mask;
+  logic                         read_go;
+  logic                         write_valid;
+  logic                         write_atomic;
+  logic                         write_mergeable;
+  logic [LINE_WIDTH-1:0]        write_line;
+  logic [ID_WIDTH-1:0]          write_id;
+  logic [SEQ_WIDTH-1:0]         write_seq;
+  logic [5:0]                   write_operation;
+  logic                         write_compare_upper;
+  logic [DATA_WIDTH-1:0]        write_data;
+  logic [STRB_WIDTH-1:0]        write_mask;
+  logic                         write_join;
+  logic                         write_go;
+
+  rmu_slice_queue #(.WIDTH(READ_ENTRY_WIDTH)) u_read_queue (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (request_valid && request_kind == KIND_READ),
+    .in_data   ({request_line, request_id, request_seq, request_mask}),
+    .out_valid (read_valid),
+    .out_data  ({read_line, read_id, read_seq, read_mask}),
+    .take      (read_go),
+    .credit    (req_read_credit)
+  );
+
+  rmu_slice_queue #(.WIDTH(WRITE_ENTRY_WIDTH)) u_write_queue (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (request_valid && request_kind != KIND_READ),
+    .in_data   ({request_kind == KIND_ATOMIC, request_mergeable, request_line, request_id, request_seq,
+                 request_atomic, request_compare_upper, request_data, request_mask}),
+    .out_valid (write_valid),
+    .out_data  ({write_atomic, write_mergeable, write_line, write_id, write_seq,
+                 write_operation, write_compare_upper, write_data, write_mask}),
+    .take      (write_join || write_go),
+    .credit    (req_write_credit)
+  );
+
+  // tags
+  logic [TAG_WIDTH-1:0] tag;
+  logic                 read_allowed;
+  logic                 write_allowed;
+  logic                 allocate;
+  logic                 allocate_write;
+  logic                 read_free;
+  logic [TAG_WIDTH-1:0] read_free_tag;
+  logic                 b_free;
+  logic [TAG_WIDTH-1:0] b_free_tag;
+
+  rmu_slice_tags u_tags (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .allocate       (allocate),
+    .allocate_write (allocate_write),
+    .tag            (tag),
+    .read_allowed   (read_allowed),
+    .write_allowed  (write_allowed),
+    .read_free      (read_free),
+    .read_free_tag  (read_free_tag),
+    .write_free     (b_free),
+    .write_free_tag (b_free_tag)
+  );
+
+  // combine buffer
+  logic                         write_wants_tag;
+  logic                         write_wants_word;
+  logic                         send_request;
+  logic                         send_grant;
+  logic [TAG_WIDTH-1:0]         send_tag;
+  logic [LINE_WIDTH-1:0]        send_line;
+  logic [ID_WIDTH-1:0]          send_id;
+  logic [SEQ_WIDTH-1:0]         send_seq;
+  logic [MERGE_COUNT_WIDTH-1:0] send_merge;
+  logic [DATA_WIDTH-1:0]        send_data;
+  logic [STRB_WIDTH-1:0]        send_mask;
+
+  rmu_slice_combine u_combine (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .window           (window),
+    .write_valid      (write_valid),
+    .write_mergeable  (write_mergeable),
+    .write_line       (write_line),
+    .write_id         (write_id),
+    .write_seq        (write_seq),
+    .write_data       (write_data),
+    .write_mask       (write_mask),
+    .write_join       (write_join),
+    .write_wants_tag  (write_wants_tag),
+    .write_wants_word (write_wants_word),
+    .write_go         (write_go),
+    .tag              (tag),
+    .send_request     (send_request),
+    .send_grant       (send_grant),
+    .send_tag         (send_tag),
+    .send_line        (send_line),
+    .send_id          (send_id),
+    .send_seq         (send_seq),
+    .send_merge       (send_merge),
+    .send_data        (send_data),
+    .send_mask        (send_mask)
+  );
+
+  // issue and egress
+  logic                         issue_valid;
+  logic [TAG_WIDTH-1:0]         issue_tag;
+  logic [LINE_WIDTH-1:0]        issue_line;
+  logic [1:0]                   issue_class;
+  logic [ID_WIDTH-1:0]          issue_id;
+  logic [SEQ_WIDTH-1:0]         issue_seq;
+  logic [MERGE_COUNT_WIDTH-1:0] issue_merge;
+  logic [MASK_WIDTH-1:0]        issue_mask;
+
+  rmu_slice_egress u_egress (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .slice_id            (slice_id),
+    .tag                 (tag),
+    .read_allowed        (read_allowed),
+    .write_allowed       (write_allowed),
+    .allocate            (allocate),
+    .allocate_write      (allocate_write),
+    .read_valid          (read_valid),
+    .read_line           (read_line),
+    .read_id             (read_id),
+    .read_seq            (read_seq),
+    .read_mask           (read_mask),
+    .read_go             (read_go),
+    .write_atomic        (write_atomic),
+    .write_line          (write_line),
+    .write_id            (write_id),
+    .write_seq           (write_seq),
+    .write_operation     (write_operation),
+    .write_compare_upper (write_compare_upper),
+    .write_data          (write_data),
+    .write_mask          (write_mask),
+    .write_wants_tag     (write_wants_tag),
+    .write_wants_word    (write_wants_word),
+    .write_go            (write_go),
+    .send_request        (send_request),
+    .send_grant          (send_grant),
+    .send_tag            (send_tag),
+    .send_line           (send_line),
+    .send_id             (send_id),
+    .send_seq            (send_seq),
+    .send_merge          (send_merge),
+    .send_data           (send_data),
+    .send_mask           (send_mask),
+    .egr_request         (egr_request),
+    .egr_grant           (egress_grant),
+    .egr_valid           (egr_valid),
+    .egr_data            (egr_data),
+    .issue_valid         (issue_valid),
+    .issue_tag           (issue_tag),
+    .issue_line          (issue_line),
+    .issue_class         (issue_class),
+    .issue_id            (issue_id),
+    .issue_seq           (issue_seq),
+    .issue_merge         (issue_merge),
+    .issue_mask          (issue_mask)
+  );
+
+  // response buffer, ROB and R output
+  logic                   arrival_valid;
+  logic [TAG_WIDTH-1:0]   arrival_tag;
+  logic [1:0]             arrival_status;
+  logic                   arrival_has_data;
+  logic                   line_done;
+  logic [TAG_WIDTH-1:0]   line_done_tag;
+  logic                   read_start;
+  logic [TAG_WIDTH-1:0]   read_tag;
+  logic [ID_WIDTH-1:0]    read_return_id;
+  logic [1:0]             read_status;
+  logic                   read_frees;
+  logic                   mask_read;
+  logic [TAG_WIDTH-1:0]   mask_tag;
+  logic [MASK_WIDTH-1:0]  mask_data;
+
+  rmu_slice_response u_response (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .rsp_valid        (rsp_valid),
+    .rsp_tag          (rsp_tag),
+    .rsp_status       (rsp_status),
+    .rsp_data         (rsp_data),
+    .rsp_credit       (rsp_credit),
+    .arrival_valid    (arrival_valid),
+    .arrival_tag      (arrival_tag),
+    .arrival_status   (arrival_status),
+    .arrival_has_data (arrival_has_data),
+    .line_done        (line_done),
+    .line_done_tag    (line_done_tag),
+    .read_start       (read_start),
+    .read_tag         (read_tag),
+    .read_id          (read_return_id),
+    .read_status      (read_status),
+    .read_frees       (read_frees),
+    .mask_read        (mask_read),
+    .mask_tag         (mask_tag),
+    .mask_data        (mask_data),
+    .read_free        (read_free),
+    .read_free_tag    (read_free_tag),
+    .rdat_valid       (rdat_valid),
+    .rdat_id          (rdat_id),
+    .rdat_resp        (rdat_resp),
+    .rdat_data        (rdat_data)
+  );
+
+  // ORT
+  logic [ID_WIDTH-1:0]          ort_id;
+  logic [SEQ_WIDTH-1:0]         ort_seq;
+  logic [MERGE_COUNT_WIDTH-1:0] ort_merge;
+
+  rmu_slice_ort u_ort (
+    .clk         (clk),
+    .write_valid (issue_valid),
+    .write_tag   (issue_tag),
+    .write_line  (issue_line),
+    .write_class (issue_class),
+    .write_id    (issue_id),
+    .write_seq   (issue_seq),
+    .write_merge (issue_merge),
+    .write_mask  (issue_mask),
+    .info_read   (arrival_valid),
+    .info_tag    (arrival_tag),
+    .info_id     (ort_id),
+    .info_seq    (ort_seq),
+    .info_merge  (ort_merge),
+    .mask_read   (mask_read),
+    .mask_tag    (mask_tag),
+    .mask_data   (mask_data)
+  );
+
+  // return state and candidates
+  rmu_slice_return u_return (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .issue_valid         (issue_valid),
+    .issue_tag           (issue_tag),
+    .issue_class         (issue_class),
+    .arrival_valid       (arrival_valid),
+    .arrival_tag         (arrival_tag),
+    .arrival_status      (arrival_status),
+    .arrival_has_data    (arrival_has_data),
+    .ort_id              (ort_id),
+    .ort_seq             (ort_seq),
+    .ort_merge           (ort_merge),
+    .line_done           (line_done),
+    .line_done_tag       (line_done_tag),
+    .rcand_grant         (r_grant),
+    .bcand_grant         (b_grant),
+    .advance_read_valid  (advance_read),
+    .advance_read_id     (advance_read_number_id),
+    .advance_write_valid (advance_write),
+    .advance_write_id    (advance_write_number_id),
+    .rcand_valid         (rcand_valid),
+    .rcand_id            (rcand_id),
+    .rcand_seq           (rcand_seq),
+    .rcand_unordered     (rcand_unordered),
+    .bcand_valid         (bcand_valid),
+    .bcand_id            (bcand_id),
+    .bcand_seq           (bcand_seq),
+    .bcand_resp          (bcand_resp),
+    .read_start          (read_start),
+    .read_tag            (read_tag),
+    .read_id             (read_return_id),
+    .read_status         (read_status),
+    .read_frees          (read_frees),
+    .b_free              (b_free),
+    .b_free_tag          (b_free_tag)
+  );
 
 endmodule

@@ -1,0 +1,241 @@
+// Return arbiter: keeps the exact next-return number of every ID and direction
+// and grants one R line and one B response a cycle to a candidate that carries
+// that number. The grants are registered here, in the strip, and each slice acts
+// on them without a pin register of its own. Each grant is also registered as an
+// advance, which is broadcast, forwarded into the next compare, and written into
+// the table a cycle later.
+module rmu_return_arbiter
+  import rmu_pkg::*;
+#(
+  parameter int READ_ROOM = 6,
+  parameter int WRITE_ROOM = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // R candidates
+  input  logic [SLICES-1:0]    rcand_valid,
+  input  logic [ID_WIDTH-1:0]  rcand_id [SLICES],
+  input  logic [SEQ_WIDTH-1:0] rcand_seq [SLICES],
+  input  logic [SLICES-1:0]    rcand_unordered,
+  output logic [SLICES-1:0]    rcand_grant,
+
+  // B candidates
+  input  logic [SLICES-1:0]    bcand_valid,
+  input  logic [ID_WIDTH-1:0]  bcand_id [SLICES],
+  input  logic [SEQ_WIDTH-1:0] bcand_seq [SLICES],
+  input  logic [1:0]           bcand_resp [SLICES],
+  output logic [SLICES-1:0]    bcand_grant,
+
+  // error responder
+  input  logic                 error_read_valid,
+  input  logic [ID_WIDTH-1:0]  error_read_id,
+  input  logic [SEQ_WIDTH-1:0] error_read_seq,
+  input  logic                 error_read_last,
+  output logic                 error_read_grant,
+  input  logic                 error_write_valid,
+  input  logic [ID_WIDTH-1:0]  error_write_id,
+  input  logic [SEQ_WIDTH-1:0] error_write_seq,
+  output logic                 error_write_grant,
+
+  // room in the output queues
+  input  logic                 read_dequeue,
+  input  logic                 write_dequeue,
+
+  // advances
+  output logic                 advance_read_valid,
+  output logic [ID_WIDTH-1:0]  advance_read_id,
+  output logic                 advance_write_valid,
+  output logic [ID_WIDTH-1:0]  advance_write_id,
+
+  // B response
+  output logic                 response_valid,
+  output logic [ID_WIDTH-1:0]  response_id,
+  output logic [1:0]           response_resp
+);
+
+  localparam int SOURCES = SLICES + 1;
+  localparam int ERROR = SLICES;
+
+  logic [SEQ_WIDTH-1:0] next_read [ID_COUNT];
+  logic [SEQ_WIDTH-1:0] next_write [ID_COUNT];
+  logic [SEQ_WIDTH-1:0] advance_read_seq;
+  logic [SEQ_WIDTH-1:0] advance_write_seq;
+  logic [SEQ_WIDTH-1:0] advance_read_next;
+  logic [SEQ_WIDTH-1:0] advance_write_next;
+
+  assign advance_read_next = advance_read_seq + 1'b1;
+  assign advance_write_next = advance_write_seq + 1'b1;
+
+  // all sources in one list, the error responder last
+  logic [ID_WIDTH-1:0]  read_id [SOURCES];
+  logic [SEQ_WIDTH-1:0] read_seq [SOURCES];
+  logic [ID_WIDTH-1:0]  write_id [SOURCES];
+  logic [SEQ_WIDTH-1:0] write_seq [SOURCES];
+  logic [1:0]           write_resp [SOURCES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_source
+    assign read_id[s] = rcand_id[s];
+    assign read_seq[s] = rcand_seq[s];
+    assign write_id[s] = bcand_id[s];
+    assign write_seq[s] = bcand_seq[s];
+    assign write_resp[s] = bcand_resp[s];
+  end
+
+  assign read_id[ERROR] = error_read_id;
+  assign read_seq[ERROR] = error_read_seq;
+  assign write_id[ERROR] = error_write_id;
+  assign write_seq[ERROR] = error_write_seq;
+  assign write_resp[ERROR] = RESP_SLVERR;
+
+  // number compare
+  // A slice candidate carries a number from one behind the exact next number
+  // (a candidate granted in the previous cycle) to two ahead (the local copy
+  // lags by up to two advances), so its three low bits decide. This keeps
+  // the compare short on the round trip from the slices and back. The error
+  // responder's head can be any distance ahead and is compared in full.
+  localparam int NEAR_WIDTH = 3;
+
+  logic [SOURCES-1:0]   read_match;
+  logic [SOURCES-1:0]   write_match;
+  logic [SEQ_WIDTH-1:0] read_expected [SOURCES];
+  logic [SEQ_WIDTH-1:0] write_expected [SOURCES];
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_expected
+    assign read_expected[s] = (advance_read_valid && advance_read_id == read_id[s]) ? advance_read_next
+                                                                                     : next_read[read_id[s]];
+    assign write_expected[s] = (advance_write_valid && advance_write_id == write_id[s]) ? advance_write_next
+                                                                                        : next_write[write_id[s]];
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_match
+    assign read_match[s] = read_seq[s][NEAR_WIDTH-1:0] == read_expected[s][NEAR_WIDTH-1:0];
+    assign write_match[s] = write_seq[s][NEAR_WIDTH-1:0] == write_expected[s][NEAR_WIDTH-1:0];
+
+    read_window: assert property (@(posedge clk) disable iff (!rst_n)
+      rcand_valid[s] && !rcand_unordered[s] |-> SEQ_WIDTH'(read_seq[s] - read_expected[s] + 1'b1) <= 3);
+    write_window: assert property (@(posedge clk) disable iff (!rst_n)
+      bcand_valid[s] |-> SEQ_WIDTH'(write_seq[s] - write_expected[s] + 1'b1) <= 3);
+  end
+
+  assign read_match[ERROR] = read_seq[ERROR] == read_expected[ERROR];
+  assign write_match[ERROR] = write_seq[ERROR] == write_expected[ERROR];
+
+  // R grant
+  // A slice's R is never granted two cycles running, because the slice has not
+  // seen the first grant when it reloads its candidate. An error burst, once
+  // started, keeps R to itself until its last beat.
+  logic               burst_lock;
+  logic [2:0]         read_room;
+  logic [SOURCES-1:0] read_request;
+  logic [SOURCES-1:0] read_grant;
+
+  assign read_request[SLICES-1:0] = rcand_valid & (rcand_unordered | read_match[SLICES-1:0]) & ~rcand_grant
+                                  & {SLICES{!burst_lock}};
+  assign read_request[ERROR] = error_read_valid && read_match[ERROR];
+
+  rmu_round_robin #(.WIDTH(SOURCES)) u_read_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_request),
+    .enable  (read_room != 3'd0),
+    .grant   (read_grant)
+  );
+
+  assign error_read_grant = read_grant[ERROR];
+
+  // B grant
+  logic [1:0]         write_room;
+  logic [SOURCES-1:0] write_request;
+  logic [SOURCES-1:0] write_grant;
+
+  assign write_request[SLICES-1:0] = bcand_valid & write_match[SLICES-1:0];
+  assign write_request[ERROR] = error_write_valid && write_match[ERROR];
+
+  rmu_round_robin #(.WIDTH(SOURCES)) u_write_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (write_request),
+    .enable  (write_room != 2'd0),
+    .grant   (write_grant)
+  );
+
+  assign error_write_grant = write_grant[ERROR];
+
+  // granted fields
+  logic [ID_WIDTH-1:0]  read_granted_id;
+  logic [SEQ_WIDTH-1:0] read_granted_seq;
+  logic                 read_advances;
+  logic [ID_WIDTH-1:0]  write_granted_id;
+  logic [SEQ_WIDTH-1:0] write_granted_seq;
+  logic [1:0]           write_granted_resp;
+
+  always_comb begin
+    read_granted_id = '0;
+    read_granted_seq = '0;
+    write_granted_id = '0;
+    write_granted_seq = '0;
+    write_granted_resp = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      read_granted_id = read_granted_id | (read_grant[s] ? read_id[s] : '0);
+      read_granted_seq = read_granted_seq | (read_grant[s] ? read_seq[s] : '0);
+      write_granted_id = write_granted_id | (write_grant[s] ? write_id[s] : '0);
+      write_granted_seq = write_granted_seq | (write_grant[s] ? write_seq[s] : '0);
+      write_granted_resp = write_granted_resp | (write_grant[s] ? write_resp[s] : '0);
+    end
+  end
+
+  // an atomic's R does not advance the read number, nor does an error beat before the last
+  assign read_advances = (read_grant[SLICES-1:0] & ~rcand_unordered) != '0 || (read_grant[ERROR] && error_read_last);
+
+  // advance registers and tables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rcand_grant <= '0;
+      bcand_grant <= '0;
+      advance_read_valid <= 1'b0;
+      advance_write_valid <= 1'b0;
+      response_valid <= 1'b0;
+      burst_lock <= 1'b0;
+      read_room <= 3'(READ_ROOM);
+      write_room <= 2'(WRITE_ROOM);
+    end else begin
+      rcand_grant <= read_grant[SLICES-1:0];
+      bcand_grant <= write_grant[SLICES-1:0];
+      advance_read_valid <= read_advances;
+      advance_write_valid <= write_grant != '0;
+      response_valid <= write_grant != '0;
+      if (read_grant[ERROR]) begin
+        burst_lock <= !error_read_last;
+      end
+      read_room <= read_room - 3'(read_grant != '0) + 3'(read_dequeue);
+      write_room <= write_room - 2'(write_grant != '0) + 2'(write_dequeue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advance_read_id <= read_granted_id;
+    advance_read_seq <= read_granted_seq;
+    advance_write_id <= write_granted_id;
+    advance_write_seq <= write_granted_seq;
+    response_id <= write_granted_id;
+    response_resp <= write_granted_resp;
+  end
+
+  for (genvar i = 0; i < ID_COUNT; i++) begin : g_id
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_read[i] <= '0;
+        next_write[i] <= '0;
+      end else begin
+        if (advance_read_valid && advance_read_id == ID_WIDTH'(i)) begin
+          next_read[i] <= advance_read_next;
+        end
+        if (advance_write_valid && advance_write_id == ID_WIDTH'(i)) begin
+          next_write[i] <= advance_write_next;
+        end
+      end
+    end
+  end
+
+endmodule
