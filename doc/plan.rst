@@ -39,7 +39,13 @@ Top to slice interface
 ----------------------
 
 Every slice port is registered inside the slice next to its pin, and every top-to-slice wire runs from a
-flop to a flop in one cycle. Buses that several slices drive toward the top (``egr_data``, ``rdat_*``)
+flop to a flop in one cycle. The three grants are the exception: ``egr_grant``, ``rcand_grant`` and
+``bcand_grant`` leave registers in the strip arbiters and act inside the slice in the same cycle. The
+arbiters then have a whole cycle less one wire for their decision, and the slice a whole cycle less one
+wire to act on it. A round trip through the arbiter and back within one cycle, as first planned, left
+the return arbiter no time once about 300 um of wire each way was counted.
+
+Buses that several slices drive toward the top (``egr_data``, ``rdat_*``)
 are OR buses: a slice drives zero unless it is sending.
 
 =========================  =====  ===============================================================================
@@ -61,12 +67,12 @@ Slice port                 Dir    Meaning
 ``rsp_valid`` ...          in     A response word for this slice: 7-bit tag, status and payload
 ``rsp_credit``             out    One pulse each time a response-buffer line frees
 ``rcand_*``                out    R candidate: ID, number, and ``rcand_unordered`` for an atomic's R
-``rcand_grant``            in     The R candidate shown in the previous cycle is granted
+``rcand_grant``            in     Registered grant: the R candidate shown in the previous cycle won
 ``bcand_*``                out    B candidate: ID, number and response status
-``bcand_grant``            in     The B candidate shown in the previous cycle is granted
+``bcand_grant``            in     Registered grant: the B candidate shown in the previous cycle won
 ``advance_read_*``         in     The read number of this ID advanced (broadcast, at most two cycles late)
 ``advance_write_*``        in     The write number of this ID advanced
-``rdat_*``                 out    R line of a granted candidate, three cycles after its grant is sampled
+``rdat_*``                 out    R line of a granted candidate, three cycles after its grant register loads
 =========================  =====  ===============================================================================
 
 Rules on this interface:
@@ -99,8 +105,8 @@ Edge  Stage
 2     Ingress and steering register (number, fence check, slice select)
 3     Slice request register, after the north strip
 4     Tag allocated, ORT written, link header built, ``egr_request`` raised
-5     Egress grant, a round trip to the north-strip arbiter in one cycle
-6     Slice egress register drives the north-strip OR bus
+5     Egress grant registered in the north-strip arbiter
+6     Slice egress register, loaded by the grant pin without a slice register, drives the OR bus
 7     Link request register at the east edge, ``lreq_valid`` high
 ====  ==============================================================================
 
@@ -109,17 +115,20 @@ Read response, from the ``lrsp`` handshake edge (at most 10):
 ====  ==============================================================================
 Edge  Stage
 ====  ==============================================================================
-1     Response register at the east edge
+1     Response register of the distributor at the east edge
 2     Slice response register, after the south strip
-3     ORT read and ROB write of the first half
-4     ROB write of the second half; ORT data compared with the local next-return copy; candidate register
-5     Return grant, a round trip to the south-strip arbiter in one cycle
-6, 7  ROB reads of the two halves
-8     Slice R register drives the south-strip OR bus
-9     AXI R register at the west edge, ``axi_rvalid`` high
+3     ORT read; ROB write of the first half
+4     ROB write of the second half; per-tag distance from the ORT row and the local next-return copy
+5     Candidate registers
+6     Return grant registered in the south-strip arbiter
+7, 8  ROB reads of the two halves, started by the grant pin without a slice register
+9     Slice R register drives the south-strip OR bus
+10    AXI R register at the west edge, ``axi_rvalid`` high
 ====  ==============================================================================
 
-Each path has one spare cycle. The two macro reads (ORT, ROB) have none.
+The request path has one spare cycle. The response path has none: the candidate choice over 128 tags
+could not follow the ORT read and the distance in one cycle, so it took the spare cycle, and the top
+must add no register to this path.
 
 Memories
 --------

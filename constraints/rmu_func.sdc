@@ -1,0 +1,104 @@
+# Raspberry-RMU top, functional mode (ps, fF)
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# cfg_clk
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they carry 10% in place of 5%. At this level they sit
+# inside the slices, whose own views have every corner, so the query is allowed to find nothing.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only
+  set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# test controls
+# Scan shift and test mode are off in functional operation: the scan muxes pass D and the reset
+# synchronizers are in the reset path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# AXI port, west edge
+set axi_inputs [get_ports {axi_awvalid axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awcache
+  axi_awatomic axi_wvalid axi_wdata axi_wstrb axi_wlast axi_bready axi_arvalid axi_arid axi_araddr
+  axi_arlen axi_arsize axi_arburst axi_arcache axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid axi_bresp axi_arready axi_rvalid
+  axi_rid axi_rdata axi_rresp axi_rlast}]
+set_input_delay {*}$clk_outside -max 400 $axi_inputs
+set_input_delay {*}$clk_outside -min 0 $axi_inputs
+set_output_delay {*}$clk_outside -max 450 $axi_outputs
+set_output_delay {*}$clk_outside -min 0 $axi_outputs
+
+# link channels, east edge
+set link_inputs [get_ports {lreq_credit lrsp_valid lrsp_data}]
+set link_outputs [get_ports {lreq_valid lreq_data lrsp_credit}]
+set_input_delay {*}$clk_outside -max 500 $link_inputs
+set_input_delay {*}$clk_outside -min 0 $link_inputs
+set_output_delay {*}$clk_outside -max 550 $link_outputs
+set_output_delay {*}$clk_outside -min 0 $link_outputs
+
+# register port, north edge
+set reg_inputs [get_ports {reg_req reg_we reg_addr reg_wdata}]
+set reg_outputs [get_ports {reg_ack reg_rdata}]
+set_input_delay {*}$cfg_outside -max 4000 $reg_inputs
+set_input_delay {*}$cfg_outside -min 0 $reg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $reg_outputs
+set_output_delay {*}$cfg_outside -min 0 $reg_outputs
+
+# scan ports
+# Chains 0 to 34 hold clk registers and chain 35 the cfg_clk registers. Nothing uses these ports in
+# functional operation, so they are timed as if a neighbouring chain register sat at the pin (100 ps
+# outside). That keeps them clocked, with their hold checks.
+set scan_clk_inputs {}
+set scan_clk_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend scan_clk_inputs "scan_in\[$chain\]"
+  lappend scan_clk_outputs "scan_out\[$chain\]"
+}
+set scan_clk_inputs [get_ports $scan_clk_inputs]
+set scan_clk_outputs [get_ports $scan_clk_outputs]
+set_input_delay {*}$clk_outside -max 100 $scan_clk_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
+set_output_delay {*}$clk_outside -max 100 $scan_clk_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
+set_input_delay {*}$cfg_outside -max 100 [get_ports {scan_in[35]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[35]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[35]}]
+
+# resets
+# rst_n and cfg_rst_n have no clock at the pin. With the test-mode bypass off they act through the
+# asynchronous clears of their synchronizers, so assertion is bounded to one clk period and release
+# is left to the synchronizers.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# clk and cfg_clk crossings
+# The register port's request and acknowledge pass two-stage synchronizers, and the fields that go
+# with them are held until the far side has seen the handshake. Every path between the clocks is
+# bounded to one clk period, so a field settles before the synchronized strobe that qualifies it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
