@@ -1,0 +1,161 @@
+# Raspberry-RMU implementation flow
+#   make synth | place | check | yield | picture | early    for LEVEL (rmu_slice, the default, or rmu)
+#   make slice-place, make top-place, make ci
+
+LEVEL ?= rmu_slice
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE := rmu_slice
+TOP := rmu
+
+include tools/tools.mk
+
+BUILD := build/$(LEVEL)
+PNR := $(BUILD)/pnr
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SLICE_ABSTRACT := build/$(SLICE)/pnr/$(SLICE).lef build/$(SLICE)/pnr/$(SLICE).lib
+
+# RTL files in the order of the design file, else the package first and then every other file
+DESIGN_FILE := $(if $(filter $(TOP),$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE) 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/rmu_pkg.sv $(filter-out rtl/rmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+export PLATFORM_DIR
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_OUT := $(PNR)
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := constraints/$(LEVEL)_flow.sdc
+export FLOW_NETLIST := $(BUILD)/synth/netlist.v
+export FLOW_HOOKS := $(LAYOUT_HOOKS)
+export SLICE_LEF := build/$(SLICE)/pnr/$(SLICE).lef
+
+# synthesis settings; the top takes the hardened slice as a black box with its own timing model
+export SYNTH_TOP := $(LEVEL)
+export SYNTH_FILES := $(RTL_FILES)
+export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_THREADS := $(THREADS)
+export SYNTH_DONT_USE SYNTH_CLOCK_GATE
+ifeq ($(LEVEL),$(SLICE))
+export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
+LEVEL_INPUTS :=
+else
+export SYNTH_LIBS := $(SYNTH_CELL_LIBS) build/$(SLICE)/pnr/$(SLICE).lib
+export SYNTH_BLACKBOXES := $(SLICE)
+LEVEL_INPUTS := $(SLICE_ABSTRACT)
+endif
+
+# A stage is redone when the content of its inputs changes. Its stamp holds a hash of those inputs and the
+# tool versions, and is rewritten only when that hash changes, so dates alone never start a stage.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+# Run one step, keep its log and its wall time
+define run_step
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): $(1)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "$(LEVEL): $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+
+FORCE:
+
+.PHONY: synth floorplan power_grid scan_swap global_place place check yield picture abstract early ci equivalence model clean \
+  slice-synth slice-place top-synth top-place
+
+# synthesis
+synth: $(FLOW_NETLIST)
+
+$(STAMPS)/synth: $(LEVEL_INPUTS) FORCE
+	$(call content_stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(FLOW_SDC) $(LEVEL_INPUTS))
+
+$(FLOW_NETLIST): $(STAMPS)/synth
+	$(call run_step,synth,$(SYNTHESIZE) $(BUILD)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/results.rpt
+
+# the slice's own make decides by its stamps whether its abstract is out of date
+ifneq ($(LEVEL),$(SLICE))
+$(SLICE_ABSTRACT) &: FORCE
+	$(MAKE) LEVEL=$(SLICE) abstract
+endif
+
+# layout stages: name, script, checkpoint read, further inputs
+FLOW_COMMON := flow/common.tcl flow/$(LEVEL).tcl $(FLOW_SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+define stage
+$(STAMPS)/$(1): $(3) FORCE
+	$$(call content_stamp,$(FLOW_COMMON) flow/$(2).tcl $(3) $(4))
+
+$(PNR)/$(1).odb: $(STAMPS)/$(1)
+	$$(call run_step,$(1),$(LAYOUT) flow/$(2).tcl)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(FLOW_NETLIST),flow/$(LEVEL)_pins.tcl $(wildcard flow/$(LEVEL)_macros.tcl) $(LEVEL_INPUTS)))
+$(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard flow/$(LEVEL)_grid.tcl)))
+$(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
+$(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
+$(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
+
+# the slice's abstract for the top, from its latest placement until routing exists
+$(STAMPS)/abstract: $(PNR)/5_place.odb FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/abstract.tcl $(PNR)/5_place.odb)
+
+$(PNR)/$(LEVEL).lef $(PNR)/$(LEVEL).lib &: $(STAMPS)/abstract
+	$(call run_step,abstract,$(LAYOUT) flow/abstract.tcl)
+
+floorplan: $(PNR)/1_floorplan.odb
+power_grid: $(PNR)/2_power_grid.odb
+scan_swap: $(PNR)/3_scan_swap.odb
+global_place: $(PNR)/4_global_place.odb
+place: $(PNR)/5_place.odb
+abstract: $(PNR)/$(LEVEL).lef $(PNR)/$(LEVEL).lib
+
+# own checks of the placed design: floorplan and scan targets, and the yield rules
+PLACED ?= $(PNR)/5_place.odb
+check: $(PLACED)
+	$(call run_step,check_floorplan,CHECK_DB=$(PLACED) $(LAYOUT) scripts/check_floorplan.tcl)
+	@grep -E '^(PASS|FAIL)|check_floorplan:' $(LOGS)/check_floorplan.log
+
+yield: $(PLACED)
+	$(call run_step,yield_rules,CHECK_DB=$(PLACED) CHECK_STAGE=placed $(LAYOUT) scripts/yield_rules.tcl)
+	@grep -E '^(CLEAN|VIOLATED|NOT JUDGED)|yield rules:' $(LOGS)/yield_rules.log
+
+# one pixel for every 0.2 um of the slice and 0.25 um of the top
+PICTURE_RESOLUTION := $(if $(filter $(TOP),$(LEVEL)),0.25,0.2)
+
+picture: $(PNR)/5_place.odb
+	PICTURE_DEF=$(PNR)/5_place.def PICTURE_PNG=$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# sign-off's early checks (constraints and taps) on the globally placed DEF
+early: $(PNR)/4_global_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(PNR)/4_global_place.def
+
+# CI: the slice from RTL through global placement, with its gates and the floorplan and scan check
+ci:
+	$(MAKE) LEVEL=$(SLICE) global_place
+	$(MAKE) LEVEL=$(SLICE) check PLACED=build/$(SLICE)/pnr/4_global_place.odb
+
+# the last netlist of the CI flow proved equal to the RTL
+equivalence: build/$(SLICE)/pnr/4_global_place.def
+	$(EQUIVALENCE) build/$(SLICE)/pnr/4_global_place.def
+
+slice-synth:
+	$(MAKE) LEVEL=$(SLICE) synth
+slice-place:
+	$(MAKE) LEVEL=$(SLICE) place
+top-synth:
+	$(MAKE) LEVEL=$(TOP) synth
+top-place:
+	$(MAKE) LEVEL=$(TOP) place
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(BUILD)/synth $(PNR) $(STAMPS) $(LOGS)

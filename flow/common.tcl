@@ -1,0 +1,125 @@
+# Libraries, level settings and the design, shared by every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+set level $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+
+set_thread_count $::env(FLOW_THREADS)
+
+source $flow_dir/$level.tcl
+
+# technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# slow corner: flops come from the first Vt named
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend liberty_files \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach lib [concat $liberty_files $macro_libs] {
+  read_liberty $lib
+}
+
+# Load the checkpoint of an earlier stage (odb, or DEF with the libraries above), or the netlist
+proc load_design {stage_file} {
+  if {[string match *.odb $stage_file]} {
+    read_db $stage_file
+  } elseif {[string match *.def $stage_file]} {
+    read_def $stage_file
+  } else {
+    read_verilog $stage_file
+    link_design $::top
+  }
+}
+
+# Each pattern of an object query in the SDC must match something; a query with -quiet or -of_objects
+# is taken as written
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set unmatched_queries {}
+
+proc checked_query {command args} {
+  set flags {}
+  set patterns {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -quiet - -of_objects {
+        return [uplevel 1 [list ::flow_$command {*}$args]]
+      }
+      -filter {
+        lappend flags $word [lindex $args [incr index]]
+      }
+      default {
+        if {[string match -* $word]} {
+          lappend flags $word
+        } else {
+          set patterns [concat $patterns $word]
+        }
+      }
+    }
+  }
+  foreach pattern $patterns {
+    if {[uplevel 1 [list ::flow_$command -quiet {*}$flags $pattern]] eq {}} {
+      lappend ::unmatched_queries "$command $pattern"
+    }
+  }
+  return [uplevel 1 [list ::flow_$command {*}$args]]
+}
+
+proc load_constraints {} {
+  foreach command $::query_commands {
+    rename ::$command ::flow_$command
+    proc ::$command {args} "checked_query $command {*}\$args"
+  }
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach command $::query_commands {
+    rename ::$command {}
+    rename ::flow_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+  if {$::unmatched_queries ne {}} {
+    error "constraints: [llength $::unmatched_queries] queries match nothing: [join $::unmatched_queries {, }]"
+  }
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name {def 0}} {
+  write_db $::out_dir/$name.odb
+  if {$def} {
+    write_def $::out_dir/$name.def
+  }
+}
+
+# Instances of one master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Optional tool hooks, named by the make include
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    source $::env(FLOW_HOOKS)/$name.tcl
+  }
+}

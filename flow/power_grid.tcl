@@ -1,0 +1,43 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_design $out_dir/1_floorplan.odb
+load_constraints
+run_hook post_read
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level eq "rmu_slice"} {
+  # Rails on M1 and M2, a mesh of M5 and M6 over them, and the M6 straps as the supply pins for the top's
+  # via stacks. Macros join the M5 straps from their M4 pins.
+  define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  dict with m5_strap {
+    add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  dict with m6_strap {
+    add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name macros -macro -cells [list $rob_master $ort_master] -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid macros -layers {M4 M5}
+} else {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  source $flow_dir/${level}_grid.tcl
+}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+save_stage 2_power_grid 1

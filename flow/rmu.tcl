@@ -1,0 +1,50 @@
+# rmu: settings by stage
+
+set top rmu
+set macro_lefs [list $::env(SLICE_LEF)]
+set macro_libs [list [file rootname $::env(SLICE_LEF)].lib]
+set dont_use {*x1p*_ASAP7* DFFHQx4* SDFL* DFFL* DFFASR* ICGx*DC*}
+
+# floorplan
+# 14600 sites by 1460 rows. Slices start 45.12 um up, on the 0.192 um step of M4 and M6, and 91.728 um
+# apart, on the 0.144 um step of M3 and M5, so their pins meet the top's tracks.
+set die_area {0 0 788.4 394.2}
+set core_area {0.216 0.27 788.184 393.93}
+set slice_master rmu_slice
+set slice_origin {31.248 45.12}
+set slice_pitch 91.728
+set macro_halo 4.0
+set tap_distance 25
+
+# power grid
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.504 offset 1.5}
+set m7_strap {width 0.032 pitch 2.56}
+
+# scan
+# the top's own chains are the last four; chain 35 holds the cfg_clk registers
+set scan_flop_from DFFHQNx1
+set scan_flop_to SDFHx1
+set scan_flop_pattern {^SDFHx[0-9]+_}
+set lockup_latch DLLx1
+set scan_enable_port scan_en
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+set scan_chains {clk {32 33 34} cfg_clk {35}}
+# synchronizers: the first stage of each is followed on its chain by the second
+set sync_first_stage {_sync\.meta\$}
+set sync_stage_order {.meta$ .q$}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M6-M7
+set clock_ports {clk cfg_clk}
+set place_density 0.62
+
+# one M7 track in four stays free for routing over the unit
+set m7_free_period 4
+set m7_free_phase 0
