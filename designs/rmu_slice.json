@@ -69,9 +69,10 @@
       "+test=errors",
       "+test=reset_traffic",
       "+test=cfg_reset",
-      "+test=min_resets",
+      "+test=min_resets +verilator+rand+reset+2",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -40,7 +40,7 @@ from the first review, S1 to S5 from the second.
        responses wait behind the entry, which waits for a tag.
      - serious
      - An entry takes its tag when it opens; its ORT row is written when it closes.
-     - ``merge``
+     - ``merging``
    * - R5
      - An AtomicSwap on an ID whose read and write counts differ takes one number, so its R or its B
        never matches.
@@ -51,14 +51,14 @@ from the first review, S1 to S5 from the second.
      - Twenty byte writes to one flag merge; the merge count overflows and B responses are lost.
      - serious
      - An entry closes at 32 writes, the limit of its 5-bit field.
-     - ``merge``
+     - ``merging``
    * - R7
      - ``rst_n`` pulsed with 500 reads outstanding: words sent on old credits are dropped, old credit
        pulses overfill the fresh count.
      - serious
      - ``rst_n`` resets the fabric port and the link controller's channels too; both credit counts start
        at zero and are granted by pulses after reset.
-     - ``reset_clk``
+     - ``reset_traffic``
    * - R8
      - Scan flops leave too little of the slice's cell budget; the slice would start near 58%.
      - serious
@@ -75,7 +75,7 @@ from the first review, S1 to S5 from the second.
      - minor
      - ``rst_n`` is synchronized into ``cfg_clk``; ``reg_ack`` stays low while it is asserted and the
        transfer restarts afterwards.
-     - ``reset_cfg``, ``reset_both``
+     - ``cfg_reset``, ``min_resets``
    * - R11
      - One feed point per bump on M9 gives about 2.4% drop at the top, over a 2% share.
      - minor
@@ -87,7 +87,7 @@ from the first review, S1 to S5 from the second.
      - serious
      - The link controller receives and discards every response to a pre-reset request before its first
        ``lreq_credit``. The bench's remote side keeps running through reset.
-     - ``reset_clk``
+     - ``reset_traffic``
    * - S2
      - Two slices each hold a candidate one ahead, while the next numbers sit behind them in the other
        slice; nothing is granted and both IDs hang.
@@ -113,4 +113,4 @@ from the first review, S1 to S5 from the second.
      - serious
      - Each side may leave reset up to 16 cycles after the other and waits 32 cycles before its first
        credit pulse.
-     - ``reset_clk``
+     - ``reset_traffic``

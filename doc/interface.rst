@@ -70,8 +70,8 @@ AtomicCompare       ``AWATOMIC`` = 110001, ``AWLEN`` = 0, INCR or WRAP    one R 
 ==================  ===================================================  ==================================
 
 Anything else is answered by the block itself with SLVERR and sends nothing on the link: a burst
-(``AxLEN`` > 0), a WRAP burst other than an AtomicCompare's, a reserved burst type (11), or a reserved
-atomic encoding (``AWATOMIC[5:4]`` = 11 with ``AWATOMIC[3:0]`` other than 0000 or 0001). The block takes
+(``AxLEN`` > 0), a WRAP burst other than an AtomicCompare's, an atomic with a FIXED burst, a reserved
+burst type (11), or a reserved atomic encoding (``AWATOMIC[5:4]`` = 11 with ``AWATOMIC[3:0]`` other than 0000 or 0001). The block takes
 ``AWLEN`` + 1 beats on W for such a write, counting beats and ignoring ``WLAST``, and returns one B. A
 read burst gets ``ARLEN`` + 1 R beats with SLVERR, zero data, and ``RLAST`` on the last. These answers take
 their place in the ID's order like any other.
@@ -137,7 +137,8 @@ Fences
 Atomics and non-modifiable requests (``AxCACHE[1]`` = 0) are fenced. A fenced request is sent on the link
 only when its ID and direction have no live request, and later requests of that ID and direction wait
 until it has been answered. A request is live from its acceptance until its R beat (reads), its B
-(writes), or both (atomics that return data) have been handed to the AXI output. Up to four waiting
+(writes), or both (atomics that return data) have been handed to the AXI output, and a request is
+accepted when its AR, or its AW and W, handshakes are done. Up to four waiting
 requests of one direction wait beside the AXI input, so that other IDs pass. Only one ID per direction
 waits there at a time: a further fenced request of another ID that must wait, or a fifth, holds its
 channel (ready low) until room is made.
@@ -145,8 +146,10 @@ channel (ready low) until room is made.
 Live limit
 ~~~~~~~~~~
 
-An ID and direction holds at most 1,024 live requests, counting each merged write. A request that would
-be the 1,025th waits at the AXI input and holds its channel until one of them is answered.
+An ID and direction holds at most 1,024 live requests, counting each merged write. A request is numbered
+and becomes live when it leaves the AXI input register, which holds two requests of each channel. A
+request that would be the 1,025th live one waits there unnumbered, so at most two more requests of that
+channel are accepted, and the channel's ready stays low until one of the live requests is answered.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +160,9 @@ With link credits and ready handshakes that never stall, this rate holds with 1,
 
 Without contention, a read or a full-line write reaches ``lreq_valid`` at most 8 cycles after its AR or
 AW and W handshake, and a read response reaches ``axi_rvalid`` at most 10 cycles after its ``lrsp_valid``.
+A tag is free again once its line has left the block, so with every tag of a slice taken, a read waiting
+for that slice leaves on the link with the freed tag at most 3 cycles after the ``axi_rvalid`` of the
+line that freed it.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -313,8 +319,9 @@ Read and write of one ID                                 No order between the ch
 Fenced request while its ID and direction are live       Waits beside the input; later requests of that ID and
                                                          direction wait behind it; other IDs pass
 Atomic to a line with an open entry                      The entry is sent first, then the atomic
-Every tag of a slice taken                               Further requests to that slice wait in its request queue;
-                                                         steering sends other slices' requests on
+Every tag of a slice taken                               Further requests to that slice wait in its request queue,
+                                                         four of each direction; once that is full, the channel
+                                                         waits until the slice frees an entry
 A slice with all tags holding finished reads while R     The slice's reserved write tag lets writes complete
 is held
 1,025th live request of one ID and direction             Waits at the input, holding its channel

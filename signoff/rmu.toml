@@ -104,3 +104,9 @@ reason = "loaded in the cycle in which the request rises and held until the ackn
 scheme = "qualified"
 from = ["u_registers.clk_rdata"]
 reason = "loaded in the cycle before the acknowledge rises and held until the next request, and taken into reg_rdata only when the synchronized acknowledge completes the transfer"
+
+# power from the workload run, over its measured window
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -65,3 +65,9 @@ reason = "the chains are stitched after global placement; the RTL declares the s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer or clock gate of its own, so test_mode reaches no cell; the pin stays so that every slice takes the top's test wiring alike"
+
+# power from the workload run, over its measured window
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

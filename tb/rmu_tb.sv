@@ -1,0 +1,1263 @@
+// Top-level testbench of rmu; +test=NAME selects the run
+module rmu_tb;
+  import rmu_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  real cfg_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic controller_rst_n = 1'b1;
+
+  // test and scan pins
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  // AXI
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [4:0] axi_awid;
+  logic [47:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic [3:0] axi_awcache;
+  logic [5:0] axi_awatomic;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [4:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [4:0] axi_arid;
+  logic [47:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic [3:0] axi_arcache;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [4:0] axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  // link
+  logic lreq_valid;
+  logic [639:0] lreq_data;
+  logic lreq_credit;
+  logic lrsp_valid;
+  logic [639:0] lrsp_data;
+  logic lrsp_credit;
+
+  // register port
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  rmu dut (.*);
+
+  rmu_tb_axi u_axi (.*);
+
+  rmu_tb_link u_link (.*);
+
+  rmu_tb_reg u_reg (.*);
+
+  rmu_tb_scoreboard u_sb (.*);
+
+  always #(period_ns * 0.5 * 1ns) clk = ~clk;
+
+  initial begin
+    #(3.3ns);
+    forever #(cfg_period_ns * 0.5 * 1ns) cfg_clk = ~cfg_clk;
+  end
+
+  // run state
+  string test_name = "workload";
+  int cycle = 0;
+  int max_cycles = 40000;
+  int errors = 0;
+  int write_serial = 0;
+  int line_count[8];
+  bit traffic_on = 1'b0;
+  bit done = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == max_cycles && !done) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      finish();
+    end
+  end
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR %0d %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) error(message);
+  endfunction
+
+  // helpers for requests
+
+  // Lines never repeat within a run unless a test asks for it; the slice is line bits 2:0.
+  function automatic logic [47:0] fresh_line(int slice);
+    logic [41:0] line;
+    line = {7'h2a, 32'(line_count[slice]), 3'(slice)};
+    line_count[slice]++;
+    return {line, 6'h00};
+  endfunction
+
+  function automatic axi_addr_t request(logic [4:0] id, logic [47:0] addr, logic [2:0] size = 3'd6,
+                                        logic [3:0] cache = CACHE_MODIFIABLE, logic [7:0] len = 8'd0,
+                                        logic [1:0] burst = BURST_INCR, logic [5:0] atomic = ATOMIC_NONE);
+    axi_addr_t value;
+    value.id = id;
+    value.addr = addr;
+    value.len = len;
+    value.size = size;
+    value.burst = burst;
+    value.cache = cache;
+    value.atomic = atomic;
+    return value;
+  endfunction
+
+  function automatic void read(logic [4:0] id, logic [47:0] addr, logic [2:0] size = 3'd6,
+                               logic [3:0] cache = CACHE_MODIFIABLE, logic [7:0] len = 8'd0,
+                               logic [1:0] burst = BURST_INCR);
+    u_axi.push_read(request(id, addr, size, cache, len, burst));
+  endfunction
+
+  function automatic void write(logic [4:0] id, logic [47:0] addr, logic [63:0] strb = '1,
+                                logic [3:0] cache = CACHE_MODIFIABLE, logic [7:0] len = 8'd0,
+                                logic [1:0] burst = BURST_INCR, logic [5:0] atomic = ATOMIC_NONE);
+    axi_beat_t beat;
+    beat.data = write_pattern(write_serial++);
+    beat.strb = strb;
+    beat.last = 1'b1;
+    u_axi.push_write(request(id, addr, 3'd6, cache, len, burst, atomic), beat);
+  endfunction
+
+  function automatic void write_data(logic [4:0] id, logic [47:0] addr, logic [511:0] data, logic [63:0] strb,
+                                     logic [1:0] burst = BURST_INCR, logic [5:0] atomic = ATOMIC_NONE);
+    axi_beat_t beat;
+    beat.data = data;
+    beat.strb = strb;
+    beat.last = 1'b1;
+    write_serial++;
+    u_axi.push_write(request(id, addr, 3'd6, CACHE_MODIFIABLE, 8'd0, burst, atomic), beat);
+  endfunction
+
+  function automatic logic [63:0] random_strobes();
+    logic [63:0] strb;
+    strb = {$urandom(), $urandom()};
+    if (strb == '1 || strb == '0) strb = 64'h00ff_0000_0000_ff00;
+    return strb;
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int start;
+    start = cycle;
+    while (!(u_axi.empty() && u_sb.idle() && u_link.quiet())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%s: not idle after %0d cycles (queues %0d/%0d, link outstanding %0d, held %0d)",
+                        what, limit, u_axi.read_queue.size(), u_axi.write_queue.size(),
+                        u_link.outstanding, u_link.held_count()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_id_idle(logic [4:0] id, int limit);
+    int start;
+    start = cycle;
+    while (!u_sb.id_idle(id) || u_axi.queued(id)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("ID %0d not idle after %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests(int count, int limit, string what);
+    int start;
+    start = cycle;
+    while (u_sb.requests < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%s: %0d link requests after %0d cycles, expected %0d", what, u_sb.requests, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until no AXI address handshake happened for a while.
+  task automatic wait_stalled(int quiet_cycles, int limit);
+    int last_count;
+    int last_change;
+    int start;
+    start = cycle;
+    last_count = -1;
+    last_change = cycle;
+    while (cycle - last_change < quiet_cycles) begin
+      @(posedge clk);
+      if (u_axi.reads_sent + u_axi.writes_sent != last_count) begin
+        last_count = u_axi.reads_sent + u_axi.writes_sent;
+        last_change = cycle;
+      end
+      if (cycle - start > limit) begin
+        error("AXI handshakes did not stop");
+        return;
+      end
+    end
+  endtask
+
+  // resets
+
+  // Reset edges are placed 0.4 clk periods after a clk edge and at least 2 ns after a cfg_clk
+  // edge, so that no sampling edge of either domain races them.
+  task automatic reset_point();
+    @(posedge cfg_clk);
+    #(2ns);
+    @(posedge clk);
+    #(period_ns * 0.4 * 1ns);
+  endtask
+
+  task automatic clk_reset(real length_ns, int controller_offset);
+    rst_n = 1'b0;
+    controller_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    if (controller_offset >= 0) begin
+      rst_n = 1'b1;
+      repeat (controller_offset) @(posedge clk);
+      #(period_ns * 0.4 * 1ns);
+      controller_rst_n = 1'b1;
+    end else begin
+      controller_rst_n = 1'b1;
+      repeat (-controller_offset) @(posedge clk);
+      #(period_ns * 0.4 * 1ns);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic both_resets(real length_ns);
+    rst_n = 1'b0;
+    controller_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+    controller_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(real length_ns);
+    cfg_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Link credits start 32 cycles after release and after the last stale response; wait until
+  // the controller has granted all of them.
+  task automatic wait_link_ready();
+    int start;
+    start = cycle;
+    while (u_link.in_reset || u_link.stale > 0 || !rst_n
+           || u_link.cycle - u_link.release_cycle < CREDIT_DELAY_MIN + u_link.request_credits + 8) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        error("link credits not granted after reset");
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // background traffic
+
+  // Random reads and writes over IDs low to high, about one request a cycle, until stopped.
+  task automatic background_traffic(int id_low, int id_high, int partial_pct, bit reads_only = 1'b0);
+    logic [4:0] id;
+    int slice;
+    slice = 0;
+    while (traffic_on) begin
+      @(posedge clk);
+      if (!rst_n) continue;
+      if (u_axi.read_queue.size() < 2) begin
+        id = 5'($urandom_range(id_high, id_low));
+        read(id, fresh_line(slice) | 48'($urandom_range(63, 0)), 3'($urandom_range(6, 0)));
+        slice = (slice + 1) % 8;
+      end
+      if (u_axi.write_queue.size() < 2 && !reads_only) begin
+        id = 5'($urandom_range(id_high, id_low));
+        if (int'($urandom_range(99, 0)) < partial_pct) write(id, fresh_line(slice), random_strobes());
+        else write(id, fresh_line(slice));
+        slice = (slice + 1) % 8;
+      end
+    end
+  endtask
+
+  // Workload stream. IDs 0 to 30 carry reads, full and partial writes and merged pairs, spread
+  // evenly over the slices; ID 31 carries the atomics, one at a time, as AXI requires.
+  task automatic workload_stream(int window_start, int window_end, int single_id);
+    logic [4:0] id;
+    logic [47:0] addr;
+    int read_slice;
+    int write_slice;
+    int draw;
+    read_slice = 0;
+    write_slice = 4;
+    while (traffic_on) begin
+      @(posedge clk);
+      if (cycle == window_start) begin
+        u_sb.window = 1'b1;
+        u_sb.window_start = cycle;
+      end
+      if (cycle == window_end) u_sb.window = 1'b0;
+      while (u_axi.read_queue.size() < 4) begin
+        id = (single_id >= 0) ? 5'(single_id) : 5'($urandom_range(30, 0));
+        draw = int'($urandom_range(99, 0));
+        addr = fresh_line(read_slice);
+        if (single_id < 0 && draw < 10) read(id, addr | 48'($urandom_range(63, 0)), 3'($urandom_range(5, 0)));
+        else read(id, addr);
+        read_slice = (read_slice + 1) % 8;
+      end
+      while (u_axi.write_queue.size() < 4) begin
+        id = (single_id >= 0) ? 5'(single_id) : 5'($urandom_range(30, 0));
+        draw = int'($urandom_range(99, 0));
+        addr = fresh_line(write_slice);
+        // Merged pairs are kept to one write in a hundred, so that the link rate measures the block
+        // and not the share of merged writes.
+        if (single_id >= 0 || draw < 95) begin
+          write(id, addr);
+        end else if (draw < 99) begin
+          write(id, addr, random_strobes());
+        end else begin
+          write(id, addr, 64'h0000_0000_ffff_ffff);
+          write(id, addr, 64'h0000_ffff_0000_0000);
+        end
+        write_slice = (write_slice + 1) % 8;
+      end
+    end
+  endtask
+
+  task automatic atomic_stream(logic [4:0] id);
+    logic [47:0] addr;
+    int kind;
+    kind = 0;
+    while (traffic_on) begin
+      wait_id_idle(id, 20000);
+      if (!traffic_on) break;
+      addr = fresh_line(kind % 8) | 48'h8;
+      case (kind % 4)
+        0: write(id, addr, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_STORE_ADD);
+        1: write(id, addr, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_LOAD_ADD);
+        2: write(id, addr, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_SWAP);
+        default: write(id, addr & ~48'hf, 64'h0000_0000_0000_ffff, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_COMPARE);
+      endcase
+      kind++;
+      wait_cycles(20);
+    end
+  endtask
+
+  // A mean round trip of 1,000 cycles keeps 1,000 tags on the link at one request a cycle; the
+  // block's own pipeline and the reorder wait take the rest of its 1,024.
+  task automatic print_rates(string prefix, bit check_rates);
+    real req_rate;
+    real rsp_rate;
+    if (u_sb.window_cycles == 0) begin
+      error("empty measured window");
+      return;
+    end
+    req_rate = 100.0 * u_sb.window_requests / u_sb.window_cycles;
+    rsp_rate = 100.0 * u_sb.window_answers / u_sb.window_cycles;
+    $display("FIGURE %sreq_rate_pct %.2f", prefix, req_rate);
+    $display("FIGURE %srsp_rate_pct %.2f", prefix, rsp_rate);
+    $display("FIGURE %saccept_rate_pct %.2f", prefix, 100.0 * u_sb.window_accepted / u_sb.window_cycles);
+    $display("FIGURE %stags_peak %0d", prefix, u_sb.window_peak);
+    $display("FIGURE %slink_outstanding_peak %0d", prefix, u_sb.window_link_peak);
+    $display("FIGURE %swindow_cycles %0d", prefix, u_sb.window_cycles);
+    if (check_rates) begin
+      check(req_rate >= 98.0, $sformatf("%sreq_rate_pct %.2f below 98", prefix, req_rate));
+      check(rsp_rate >= 98.0, $sformatf("%srsp_rate_pct %.2f below 98", prefix, rsp_rate));
+      check(u_sb.window_peak >= 1000, $sformatf("%stags_peak %0d below 1,000", prefix, u_sb.window_peak));
+    end
+  endtask
+
+  // 1. workload
+  task automatic test_workload();
+    int window_start;
+    int window_end;
+    max_cycles = 12000;
+    u_link.latency_min = 984;
+    u_link.latency_max = 1016;
+    window_start = cycle + 1500;
+    window_end = window_start + 2000;
+    traffic_on = 1'b1;
+    fork
+      workload_stream(window_start, window_end, -1);
+      atomic_stream(5'd31);
+    join_none
+    wait (cycle >= window_end);
+    traffic_on = 1'b0;
+    print_rates("", 1'b0);
+    $display("FIGURE window_start_ns %.1f", window_start * period_ns);
+    $display("FIGURE window_end_ns %.1f", window_end * period_ns);
+    wait_idle(4000, "workload drain");
+    check(u_sb.window_requests > 0, "no link requests in the measured window");
+  endtask
+
+  // 2. one ID alone
+  task automatic test_single_id();
+    int window_start;
+    int window_end;
+    max_cycles = 12000;
+    u_link.latency_min = 984;
+    u_link.latency_max = 1016;
+    window_start = cycle + 1500;
+    window_end = window_start + 2000;
+    traffic_on = 1'b1;
+    fork
+      workload_stream(window_start, window_end, 7);
+    join_none
+    wait (cycle >= window_end);
+    traffic_on = 1'b0;
+    print_rates("single_id_", 1'b1);
+    wait_idle(4000, "single ID drain");
+  endtask
+
+  // 3. live limit of one ID and direction
+  task automatic test_live_limit();
+    logic [31:0] live_count;
+    logic [47:0] addr;
+    max_cycles = 30000;
+
+    // reads up to the limit, all responses held
+    u_link.hold = 1'b1;
+    for (int index = 0; index < LIVE_LIMIT + 300; index++) read(5'd3, fresh_line(index % 8));
+    wait_stalled(200, 4000);
+    $display("FIGURE live_limit_reads_accepted %0d", u_axi.reads_sent);
+    check(u_axi.reads_sent == LIVE_LIMIT + INPUT_HELD, $sformatf("%0d reads of one ID accepted with no answer, expected %0d",
+                                                   u_axi.reads_sent, LIVE_LIMIT + INPUT_HELD));
+    u_reg.read(REG_LIVE_COUNT, live_count);
+    check(live_count == 32'(LIVE_LIMIT), $sformatf("LIVE_COUNT %08h with 1,024 reads live", live_count));
+    u_link.hold = 1'b0;
+    u_link.latency_min = 100;
+    u_link.latency_max = 900;
+    u_link.release_all(1, 900);
+    wait_idle(6000, "held reads");
+
+    // merged byte writes up to the limit
+    u_reg.write(REG_CONTROL, 32'd255);
+    u_link.hold = 1'b1;
+    for (int index = 0; index < LIVE_LIMIT + 300; index++) begin
+      if (index % 32 == 0) addr = fresh_line(index / 32 % 8);
+      write(5'd3, addr, 64'h1 << (index % 64));
+    end
+    wait_stalled(300, 4000);
+    $display("FIGURE live_limit_writes_accepted %0d", u_axi.writes_sent);
+    check(u_axi.writes_sent == LIVE_LIMIT + INPUT_HELD, $sformatf("%0d writes of one ID accepted with no answer, expected %0d",
+                                                    u_axi.writes_sent, LIVE_LIMIT + INPUT_HELD));
+    u_reg.read(REG_LIVE_COUNT, live_count);
+    check(live_count == {16'(LIVE_LIMIT), 16'h0}, $sformatf("LIVE_COUNT %08h with 1,024 writes live", live_count));
+    u_link.hold = 1'b0;
+    u_link.release_all(1, 900);
+    wait_idle(6000, "held writes");
+
+    check(u_sb.lreq_latency_max > 0, "no requests measured");
+  endtask
+
+  // 4. latency without contention and tag reissue
+  task automatic test_latency();
+    int freed_tag;
+    int write_tag;
+    int earlier;
+    max_cycles = 12000;
+    u_sb.check_latency = 1'b1;
+    u_link.latency_min = 30;
+    u_link.latency_max = 30;
+    for (int slice = 0; slice < 8; slice++) begin
+      read(5'(slice), fresh_line(slice));
+      wait_idle(300, "single read");
+      read(5'(slice), fresh_line(slice) | 48'h10, 3'd2);
+      wait_idle(300, "narrow read");
+      write(5'(slice + 8), fresh_line(slice));
+      wait_idle(300, "full-line write");
+    end
+    $display("FIGURE request_latency_cycles %0d", u_sb.lreq_latency_max);
+    $display("FIGURE response_latency_cycles %0d", u_sb.rsp_latency_max);
+    u_sb.check_latency = 1'b0;
+
+    // fill slice 2: one write, then 127 reads, all held
+    u_link.hold = 1'b1;
+    earlier = u_sb.requests;
+    write(5'd1, fresh_line(2));
+    wait_requests(earlier + 1, 200, "tag fill write");
+    write_tag = int'(u_sb.last_request_tag);
+    for (int index = 0; index < 127; index++) read(5'd2, fresh_line(2));
+    wait_requests(earlier + 128, 1000, "tag fill reads");
+    read(5'd3, fresh_line(2));
+    wait_cycles(60);
+    check(u_sb.requests == earlier + 128, "a request left slice 2 with all 128 tags taken");
+
+    // answer the oldest read of ID 2, whose line leaves the ROB at once
+    freed_tag = u_sb.oldest_read_tag(5'd2);
+    check(u_link.release_tag(10'(freed_tag)), "no held read to release");
+    wait_requests(earlier + 129, 200, "reissue");
+    check(int'(u_sb.last_request_tag) == freed_tag,
+          $sformatf("waiting read left with tag %03h, freed tag was %03h", u_sb.last_request_tag, freed_tag));
+    $display("FIGURE reissue_after_rvalid_cycles %0d", u_sb.last_request_cycle - u_sb.last_r_valid_cycle);
+    check(u_sb.last_request_cycle - u_sb.last_r_valid_cycle <= 3,
+          $sformatf("freed tag reissued %0d cycles after axi_rvalid of its line",
+                    u_sb.last_request_cycle - u_sb.last_r_valid_cycle));
+    u_link.hold = 1'b0;
+    u_link.release_all(1, 50);
+    wait_idle(2000, "tag fill drain");
+  endtask
+
+  // 5. merging
+  task automatic expect_words(logic [47:0] addr, int words, string what);
+    logic [41:0] line;
+    line = addr[47:6];
+    check(u_sb.words_by_line.exists(line) && u_sb.words_by_line[line] == words,
+          $sformatf("%s: %0d link words, expected %0d", what,
+                    u_sb.words_by_line.exists(line) ? u_sb.words_by_line[line] : 0, words));
+  endtask
+
+  task automatic test_merging();
+    logic [47:0] addr;
+    logic [47:0] lines[$];
+    logic [41:0] line;
+    int start;
+    max_cycles = 20000;
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+    u_reg.write(REG_CONTROL, 32'd255);
+
+    // 20 byte writes to one flag
+    addr = fresh_line(0);
+    for (int index = 0; index < 20; index++) write(5'd4, addr, 64'h1 << 9);
+    wait_idle(2000, "20 merged writes");
+    expect_words(addr, 1, "20 byte writes to one byte");
+
+    // 64 byte writes to one line close at the merge limit
+    addr = fresh_line(1);
+    for (int index = 0; index < 64; index++) write(5'd4, addr, 64'h1 << index);
+    wait_idle(2000, "64 merged writes");
+    expect_words(addr, 2, "64 byte writes to one line");
+    line = addr[47:6];
+    if (u_sb.group_sizes[line].size() == 2)
+      check(u_sb.group_sizes[line][0] == MERGE_LIMIT && u_sb.group_sizes[line][1] == MERGE_LIMIT,
+            $sformatf("64 byte writes merged as %0d and %0d", u_sb.group_sizes[line][0], u_sb.group_sizes[line][1]));
+
+    // window expiry at 16 cycles
+    u_reg.write(REG_CONTROL, 32'd16);
+    addr = fresh_line(2);
+    write(5'd5, addr, 64'h1);
+    wait_cycles(6);
+    write(5'd5, addr, 64'h2);
+    wait_idle(500, "writes inside the window");
+    expect_words(addr, 1, "two writes 6 cycles apart with a 16-cycle window");
+    addr = fresh_line(2);
+    write(5'd5, addr, 64'h1);
+    wait_cycles(30);
+    write(5'd5, addr, 64'h2);
+    wait_idle(500, "writes outside the window");
+    expect_words(addr, 2, "two writes 30 cycles apart with a 16-cycle window");
+
+    // a full mask closes the entry at once
+    u_reg.write(REG_CONTROL, 32'd255);
+    addr = fresh_line(3);
+    write(5'd6, addr, 64'h0000_0000_ffff_ffff);
+    write(5'd6, addr, 64'hffff_ffff_0000_0000);
+    start = cycle;
+    wait_requests(u_sb.requests + 1, 100, "full merged line");
+    check(cycle - start < 60, "entry with a full mask not sent at once");
+    write(5'd6, addr, 64'h1);
+    wait_idle(1000, "full line");
+    expect_words(addr, 2, "full line by merging, then one more write");
+
+    // one more open line than there are entries sends the oldest
+    lines.delete();
+    for (int index = 0; index <= rmu_pkg::COMBINE_ENTRIES; index++) begin
+      lines.push_back(fresh_line(1));
+      write(5'(8 + index), lines[index], 64'h10);
+    end
+    start = cycle;
+    wait_requests(u_sb.requests + 1, 150, "entry needed by another line");
+    check(u_sb.last_request_line == lines[0][47:6], "the entry sent for a new line was not the oldest");
+    wait_idle(1500, "entries by window");
+
+    // another ID's partial write to an open line
+    addr = fresh_line(4);
+    write(5'd13, addr, 64'h1);
+    write(5'd14, addr, 64'h2);
+    write(5'd13, addr, 64'h4);
+    wait_idle(1500, "two IDs on one line");
+    expect_words(addr, 3, "partial writes of two IDs to one line");
+
+    // an atomic and a fenced write to a line with an open entry
+    addr = fresh_line(6);
+    write(5'd16, addr, 64'h100);
+    write(5'd17, addr | 48'h8, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_SWAP);
+    wait_idle(1500, "atomic to an open line");
+    expect_words(addr, 2, "entry then atomic");
+    addr = fresh_line(6);
+    write(5'd16, addr, 64'h100);
+    write(5'd16, addr, 64'h200, CACHE_DEVICE);
+    wait_idle(1500, "fenced write to an open line");
+    expect_words(addr, 2, "entry then fenced write");
+
+    // a partial write, then 128 full-line writes to the same slice with a long window
+    u_link.latency_min = 200;
+    u_link.latency_max = 260;
+    addr = fresh_line(5);
+    write(5'd15, addr, 64'h0f);
+    for (int index = 0; index < 128; index++) write(5'd15, fresh_line(5));
+    wait_idle(3000, "partial write then 128 full-line writes");
+    expect_words(addr, 1, "entry ahead of 128 full-line writes");
+  endtask
+
+  // 6. atomics and fences
+  task automatic run_atomic(logic [4:0] id, logic [47:0] addr, logic [511:0] data, logic [63:0] strb,
+                            logic [1:0] burst, logic [5:0] atomic, logic [511:0] expected, string what);
+    logic [511:0] memory;
+    write_data(id, addr, data, strb, burst, atomic);
+    wait_id_idle(id, 2000);
+    memory = u_link.read_line(addr[47:6]);
+    check(memory == expected, $sformatf("%s: remote line after the atomic differs", what));
+  endtask
+
+  task automatic stream_with_probe(logic [4:0] probe_id, bit use_reads, int probe_kind, string what);
+    int others_before;
+    int probe_start;
+    int probe_cycles;
+    int accepted;
+    logic [47:0] addr;
+    // a stream of other IDs' requests on the same channel
+    for (int index = 0; index < 600; index++) begin
+      if (use_reads) read(5'(index % 8), fresh_line(index % 8));
+      else write(5'(index % 8), fresh_line(index % 8));
+      if (index == 100) begin
+        if (probe_kind == 0) begin
+          // an atomic on an idle ID
+          write(probe_id, fresh_line(3) | 48'h8, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR,
+                ATOMIC_LOAD_ADD);
+        end else begin
+          // a fenced request behind 20 live ones of its ID, and 3 more behind it
+          for (int count = 0; count < 24; count++) begin
+            addr = fresh_line(count % 8);
+            if (use_reads) read(probe_id, addr, 3'd6, count == 20 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+            else write(probe_id, addr, '1, count == 20 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+          end
+        end
+      end
+    end
+    others_before = u_axi.reads_sent + u_axi.writes_sent;
+    probe_start = cycle;
+    wait_cycles(400);
+    accepted = u_axi.reads_sent + u_axi.writes_sent - others_before;
+    probe_cycles = cycle - probe_start;
+    $display("FIGURE %s_accepted_pct %.1f", what, 100.0 * accepted / probe_cycles);
+    check(accepted * 2 > probe_cycles, $sformatf("%s: only %0d requests accepted in %0d cycles", what, accepted, probe_cycles));
+    wait_idle(5000, what);
+  endtask
+
+  task automatic test_atomics();
+    logic [47:0] addr;
+    logic [511:0] line;
+    logic [511:0] data;
+    logic [511:0] expected;
+    logic [4:0] id;
+    max_cycles = 30000;
+    u_link.latency_min = 100;
+    u_link.latency_max = 200;
+    id = 5'd9;
+
+    // each kind after different counts of reads and writes on the ID
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int index = 0; index < kind + 1; index++) read(id, fresh_line(index % 8));
+      for (int index = 0; index < 2 * kind + 3; index++) write(id, fresh_line(index % 8));
+      wait_id_idle(id, 3000);
+      addr = fresh_line(kind);
+      line = u_link.read_line(addr[47:6]);
+      data = write_pattern(1000 + kind);
+      case (kind)
+        0: begin
+          expected = put_operand(line, 8, 8, 1'b0, get_operand(line, 8, 8, 1'b0) + get_operand(data, 8, 8, 1'b0));
+          run_atomic(id, addr | 48'h8, data, 64'hff00, BURST_INCR, ATOMIC_STORE_ADD, expected, "AtomicStore");
+        end
+        1: begin
+          expected = put_operand(line, 4, 4, 1'b0, get_operand(line, 4, 4, 1'b0) + get_operand(data, 4, 4, 1'b0));
+          run_atomic(id, addr | 48'h4, data, 64'hf0, BURST_INCR, ATOMIC_LOAD_ADD, expected, "AtomicLoad");
+        end
+        2: begin
+          expected = (line & ~byte_mask(64'hff << 16)) | (data & byte_mask(64'hff << 16));
+          run_atomic(id, addr | 48'h10, data, 64'hff << 16, BURST_INCR, ATOMIC_SWAP, expected, "AtomicSwap");
+        end
+        3: begin
+          // lower half: compare value at bytes 32 to 39, swap value at 40 to 47
+          data = line;
+          data[40*8 +: 64] = 64'h1122334455667788;
+          expected = line;
+          expected[32*8 +: 64] = 64'h1122334455667788;
+          run_atomic(id, addr | 48'h20, data, 64'hffff << 32, BURST_INCR, ATOMIC_COMPARE, expected,
+                     "AtomicCompare at the lower half");
+        end
+        4: begin
+          // upper half: compare value at bytes 40 to 47, swap value at 32 to 39
+          data = line;
+          data[32*8 +: 64] = 64'h99aabbccddeeff00;
+          expected = line;
+          expected[40*8 +: 64] = 64'h99aabbccddeeff00;
+          run_atomic(id, addr | 48'h28, data, 64'hffff << 32, BURST_WRAP, ATOMIC_COMPARE, expected,
+                     "AtomicCompare at the upper half");
+        end
+        default: begin
+          // compare that fails leaves the line alone
+          data = ~line;
+          run_atomic(id, addr | 48'h28, data, 64'hffff << 32, BURST_WRAP, ATOMIC_COMPARE, line,
+                     "failing AtomicCompare");
+        end
+      endcase
+    end
+    for (int index = 0; index < 5; index++) read(id, fresh_line(index % 8));
+    for (int index = 0; index < 4; index++) write(id, fresh_line(index % 8));
+    wait_idle(3000, "ID 9 after atomics");
+
+    // atomics and fenced requests beside other IDs' streams
+    u_link.latency_min = 250;
+    u_link.latency_max = 350;
+    stream_with_probe(5'd20, 1'b0, 0, "writes_beside_atomic");
+    stream_with_probe(5'd21, 1'b0, 1, "writes_beside_fenced_write");
+    stream_with_probe(5'd22, 1'b1, 1, "reads_beside_fenced_read");
+  endtask
+
+  // 7. backpressure
+  task automatic test_backpressure();
+    int first_order[2];
+    int b_before;
+    int r_before;
+    int start;
+    max_cycles = 30000;
+    u_link.latency_min = 60;
+    u_link.latency_max = 200;
+
+    // R held until a B arrives, with reads on every tag
+    u_axi.rready_hold = 1'b1;
+    for (int index = 0; index < 1100; index++) read(5'(index % 16), fresh_line(index % 8));
+    wait_stalled(300, 5000);
+    b_before = u_sb.b_responses;
+    write(5'd20, fresh_line(3));
+    start = cycle;
+    while (u_sb.b_responses == b_before && cycle - start < 2000) @(posedge clk);
+    check(u_sb.b_responses > b_before, "no B while R was held with every read tag taken");
+    u_axi.rready_hold = 1'b0;
+    wait_idle(4000, "reads after R hold");
+
+    // B held until an R arrives, with writes on every tag
+    u_axi.bready_hold = 1'b1;
+    for (int index = 0; index < 1100; index++) write(5'(index % 16), fresh_line(index % 8));
+    wait_stalled(300, 5000);
+    r_before = u_sb.r_beats;
+    read(5'd20, fresh_line(5));
+    start = cycle;
+    while (u_sb.r_beats == r_before && cycle - start < 2000) @(posedge clk);
+    check(u_sb.r_beats > r_before, "no R while B was held with every write tag taken");
+    u_axi.bready_hold = 1'b0;
+    wait_idle(4000, "writes after B hold");
+
+    // Two IDs each with reads in slices 1 and 0, in opposite orders. The second read of each ID
+    // is answered first, so both slices hold a line that is not next when the first lines arrive.
+    u_link.hold = 1'b1;
+    first_order[0] = u_sb.read_order[0];
+    first_order[1] = u_sb.read_order[1];
+    read(5'd0, fresh_line(1));
+    read(5'd0, fresh_line(0));
+    read(5'd1, fresh_line(0));
+    read(5'd1, fresh_line(1));
+    wait_requests(u_sb.requests + 4, 200, "two-slice setup");
+    check(u_link.release_tag(10'(u_sb.read_tag(5'd0, first_order[0] + 1))), "no held read of ID 0");
+    check(u_link.release_tag(10'(u_sb.read_tag(5'd1, first_order[1] + 1))), "no held read of ID 1");
+    wait_cycles(30);
+    u_link.hold = 1'b0;
+    u_link.release_all(1, 2);
+    wait_idle(300, "second-in-order responses first");
+
+    // a burst of responses to one slice among others
+    u_link.hold = 1'b1;
+    for (int index = 0; index < 192; index++) read(5'(index % 32), fresh_line(index % 3 == 0 ? 3 : index % 8 == 3 ? 4 : index % 8));
+    wait_requests(u_sb.requests + 192, 2000, "burst setup");
+    wait_cycles(20);
+    start = cycle;
+    u_link.hold = 1'b0;
+    u_link.release_slice_first(3'd3);
+    wait_idle(3000, "burst to one slice");
+    $display("FIGURE slice_burst_cycles %0d", cycle - start);
+
+    // the same responses shuffled
+    u_link.hold = 1'b1;
+    for (int index = 0; index < 192; index++) read(5'(index % 32), fresh_line(index % 3 == 0 ? 3 : index % 8 == 3 ? 4 : index % 8));
+    wait_requests(u_sb.requests + 192, 2000, "shuffle setup");
+    wait_cycles(20);
+    start = cycle;
+    u_link.hold = 1'b0;
+    u_link.release_shuffled();
+    wait_idle(3000, "shuffled responses");
+    $display("FIGURE shuffled_burst_cycles %0d", cycle - start);
+
+    // random ready stalls on mixed traffic
+    u_axi.rready_pct = 40;
+    u_axi.bready_pct = 60;
+    u_link.latency_min = 20;
+    u_link.latency_max = 300;
+    u_link.random_status = 1'b1;
+    u_link.forward_pct = 40;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 31, 20);
+    join_none
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    wait_idle(4000, "random stalls");
+    u_link.forward_pct = 100;
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+  endtask
+
+  // 8. the block's own error answers
+  task automatic test_errors();
+    logic [31:0] count;
+    int expected_errors;
+    logic [4:0] id;
+    max_cycles = 12000;
+    u_link.latency_min = 20;
+    u_link.latency_max = 120;
+    id = 5'd10;
+    expected_errors = 0;
+
+    for (int round = 0; round < 3; round++) begin
+      read(id, fresh_line(0));
+      read(id, fresh_line(1), 3'd6, CACHE_MODIFIABLE, 8'd3);
+      read(id, fresh_line(2) | 48'h20, 3'd4, CACHE_MODIFIABLE, 8'd0, BURST_FIXED);
+      read(id, fresh_line(3), 3'd6, CACHE_MODIFIABLE, 8'd0, BURST_WRAP);
+      read(id, fresh_line(4));
+      read(id, fresh_line(5), 3'd6, CACHE_MODIFIABLE, 8'd0, BURST_RESERVED);
+      read(id, fresh_line(6), 3'd6, CACHE_MODIFIABLE, 8'd15);
+      read(id, fresh_line(7));
+      write(id, fresh_line(0));
+      write(id, fresh_line(1), '1, CACHE_MODIFIABLE, 8'd2);
+      write(id, fresh_line(2), 64'hff, CACHE_MODIFIABLE, 8'd0, BURST_FIXED);
+      write(id, fresh_line(3), '1, CACHE_MODIFIABLE, 8'd0, BURST_WRAP);
+      write(id, fresh_line(4), 64'hf0f0);
+      write(id, fresh_line(5), '1, CACHE_MODIFIABLE, 8'd0, BURST_RESERVED);
+      write(id, fresh_line(6));
+      expected_errors += 7;
+      read(5'd11, fresh_line(1));
+      write(5'd11, fresh_line(2));
+      wait_cycles(30);
+    end
+    wait_idle(3000, "errors mixed with traffic");
+
+    // reserved atomic encodings and a WRAP atomic other than a compare, each on an idle ID
+    write(5'd12, fresh_line(3) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, 6'b110010);
+    wait_id_idle(5'd12, 1000);
+    write(5'd12, fresh_line(3) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, 6'b111111);
+    wait_id_idle(5'd12, 1000);
+    write(5'd12, fresh_line(3) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_WRAP, ATOMIC_SWAP);
+    wait_id_idle(5'd12, 1000);
+    write(5'd12, fresh_line(3) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd1, BURST_INCR, ATOMIC_LOAD_ADD);
+    wait_id_idle(5'd12, 1000);
+    write(5'd12, fresh_line(3) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_LOAD_ADD);
+    wait_id_idle(5'd12, 1000);
+    expected_errors += 4;
+    read(5'd12, fresh_line(4));
+    write(5'd12, fresh_line(4));
+    wait_idle(2000, "after atomic errors");
+
+    u_reg.read(REG_ERROR_COUNT, count);
+    check(count == 32'(expected_errors), $sformatf("ERROR_COUNT %0d, expected %0d", count, expected_errors));
+    check(u_sb.own_errors == expected_errors, $sformatf("bench counted %0d own errors, expected %0d",
+                                                       u_sb.own_errors, expected_errors));
+  endtask
+
+  // 9. rst_n alone in mid-traffic
+  task automatic check_counters_idle(string what);
+    logic [31:0] value;
+    u_reg.read(REG_LINK_STATUS, value);
+    check(value == 32'(u_link.request_credits), $sformatf("%s: LINK_STATUS %08h, expected %0d credits and no words",
+                                                          what, value, u_link.request_credits));
+    u_reg.read(REG_REQUEST_COUNT, value);
+    check(value == 32'(u_sb.requests), $sformatf("%s: REQUEST_COUNT %0d, expected %0d", what, value, u_sb.requests));
+    u_reg.read(REG_RESPONSE_COUNT, value);
+    check(value == 32'(u_sb.responses), $sformatf("%s: RESPONSE_COUNT %0d, expected %0d", what, value, u_sb.responses));
+    u_reg.read(REG_LIVE_COUNT, value);
+    check(value == 32'h0, $sformatf("%s: LIVE_COUNT %08h when idle", what, value));
+  endtask
+
+  task automatic test_reset_traffic();
+    int offsets[3] = '{-16, 0, 16};
+    int start;
+    int ar_before;
+    max_cycles = 30000;
+    u_link.latency_min = 500;
+    u_link.latency_max = 700;
+    u_link.noise = 1'b1;
+    foreach (offsets[round]) begin
+      traffic_on = 1'b1;
+      fork
+        background_traffic(0, 15, 10, 1'b1);
+      join_none
+      start = cycle;
+      while (u_sb.link_outstanding < 500 && cycle - start < 3000) @(posedge clk);
+      check(u_sb.link_outstanding >= 500, "fewer than 500 reads outstanding before reset");
+      traffic_on = 1'b0;
+      wait_cycles(int'($urandom_range(20, 0)));
+      reset_point();
+      fork
+        clk_reset(40.0 + $urandom_range(20, 0), offsets[round]);
+      join_none
+      @(negedge rst_n);
+      #(1ns);
+
+      // an access in the first cycle after reset
+      read(5'd3, fresh_line(1));
+      write(5'd4, fresh_line(2));
+      @(posedge rst_n);
+      ar_before = u_axi.reads_sent;
+      wait_cycles(PORT_RESET_TAIL);
+      check(u_axi.reads_sent == ar_before, "read accepted within 8 cycles of reset release");
+      wait_idle(3000, "first access after reset");
+      wait_link_ready();
+      check_counters_idle($sformatf("after reset with release offset %0d", offsets[round]));
+
+      // fresh traffic on fresh credits, with the link slow to return them
+      u_link.latency_min = 50;
+      u_link.latency_max = 300;
+      u_link.forward_pct = 50;
+      traffic_on = 1'b1;
+      fork
+        background_traffic(0, 31, 20);
+      join_none
+      wait_cycles(400);
+      traffic_on = 1'b0;
+      wait_idle(3000, "traffic after reset");
+      u_link.forward_pct = 100;
+      u_link.latency_min = 500;
+      u_link.latency_max = 700;
+    end
+    u_link.noise = 1'b0;
+    check(u_link.stale_dropped >= 1500, $sformatf("only %0d stale responses dropped", u_link.stale_dropped));
+  endtask
+
+  // register transfer hit by a reset after a given number of cfg_clk cycles
+  typedef enum int {HIT_CLK, HIT_CFG, HIT_BOTH} hit_t;
+
+  logic [31:0] control_shadow = WINDOW_RESET;
+
+  // A register transfer is hit by a reset some cfg_clk cycles after its request rises. A register
+  // read and an AXI read and write are presented in the first cycle after the reset ends.
+  task automatic register_hit(hit_t hit, bit write_it, int delay, real length_ns);
+    logic [31:0] value;
+    logic [31:0] after;
+    logic [31:0] expected;
+    bit acked;
+    bit held;
+    bit clk_side;
+    bit cfg_side;
+    clk_side = hit != HIT_CFG;
+    cfg_side = hit != HIT_CLK;
+
+    // a read must tell the value before from the reset value
+    if (!write_it && clk_side && control_shadow == WINDOW_RESET) begin
+      control_shadow = 32'h40 + 32'(delay);
+      u_reg.write(REG_CONTROL, control_shadow);
+    end
+    value = 32'h80 + 32'(delay);
+    u_reg.start(write_it, REG_CONTROL, value);
+    while (!u_reg.busy) @(posedge cfg_clk);
+    repeat (delay) @(posedge cfg_clk);
+    #(2ns);
+    @(posedge clk);
+    #(period_ns * 0.4 * 1ns);
+    fork
+      case (hit)
+        HIT_CLK: clk_reset(length_ns, 0);
+        HIT_CFG: cfg_reset(length_ns);
+        default: both_resets(length_ns);
+      endcase
+    join_none
+    #(1ns);
+    if (clk_side) begin
+      read(5'd30, fresh_line(delay % 8));
+      write(5'd30, fresh_line((delay + 1) % 8));
+    end
+    u_reg.wait_done();
+    acked = u_reg.acknowledged;
+    held = u_reg.reset_hit;
+    after = u_reg.read_data;
+    wait (rst_n === 1'b1 && cfg_rst_n === 1'b1 && controller_rst_n === 1'b1);
+    if (cfg_side) begin
+      // abandoned or done before: the register port takes a new request at its first cycle
+      u_reg.start(1'b0, REG_ID, '0);
+      u_reg.wait_done();
+      check(u_reg.acknowledged && u_reg.read_data == ID_VALUE,
+            $sformatf("ID read %08h in the first cycle after cfg_rst_n", u_reg.read_data));
+    end
+
+    // outcome against the reset table
+    case (hit)
+      HIT_CFG: begin
+        if (write_it) begin
+          u_reg.read(REG_CONTROL, after);
+          if (acked) check(after == value, $sformatf("write acknowledged before cfg reset: CONTROL %0h", after));
+          else check(after == value || after == control_shadow,
+                     $sformatf("abandoned write at cycle %0d left CONTROL %0h, not %0h or %0h",
+                               delay, after, control_shadow, value));
+          control_shadow = after;
+        end else if (acked) begin
+          check(after == control_shadow, $sformatf("read done before cfg reset returned %0h, expected %0h",
+                                                   after, control_shadow));
+        end
+      end
+      HIT_CLK: begin
+        check(acked, $sformatf("transfer hit by rst_n at cycle %0d not acknowledged", delay));
+        if (write_it) begin
+          u_reg.read(REG_CONTROL, after);
+          expected = held ? value : WINDOW_RESET;
+          check(after == expected, $sformatf("write hit by rst_n at cycle %0d (held %0d): CONTROL %0h, expected %0h",
+                                             delay, held, after, expected));
+          control_shadow = after;
+        end else begin
+          expected = held ? WINDOW_RESET : control_shadow;
+          check(after == expected, $sformatf("read hit by rst_n at cycle %0d (held %0d): %0h, expected %0h",
+                                             delay, held, after, expected));
+          control_shadow = WINDOW_RESET;
+        end
+      end
+      default: begin
+        // a transfer done before leaves the reset value; an abandoned write may land once
+        u_reg.read(REG_CONTROL, after);
+        if (write_it && !acked) check(after == WINDOW_RESET || after == value,
+                                      $sformatf("both resets at cycle %0d left CONTROL %0h", delay, after));
+        else check(after == WINDOW_RESET, $sformatf("both resets at cycle %0d left CONTROL %0h", delay, after));
+        control_shadow = after;
+      end
+    endcase
+  endtask
+
+  // 10. cfg_rst_n alone, and rst_n in each cycle of a register transfer
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    max_cycles = 40000;
+    cfg_period_ns = 10.07;
+    u_link.latency_min = 20;
+    u_link.latency_max = 200;
+
+    // cfg_rst_n in mid-transfer with AXI traffic running
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 29, 20);
+    join_none
+    for (int delay = 0; delay < 14; delay++) register_hit(HIT_CFG, delay % 2 == 0, delay, 40.0 + 7 * (delay % 4));
+    traffic_on = 1'b0;
+    wait_idle(3000, "traffic across cfg resets");
+    u_reg.read(REG_REQUEST_COUNT, value);
+    check(value == 32'(u_sb.requests), $sformatf("REQUEST_COUNT %0d after cfg resets, expected %0d", value, u_sb.requests));
+
+    // rst_n in each cycle of a register read and write
+    for (int delay = 0; delay < 14; delay++) begin
+      register_hit(HIT_CLK, 1'b0, delay, 50.0);
+      register_hit(HIT_CLK, 1'b1, delay, 50.0);
+    end
+    wait_idle(2000, "accesses after resets");
+  endtask
+
+  // 11. both resets at their minimum length, alone and together, in mid-traffic
+  task automatic test_min_resets();
+    max_cycles = 40000;
+    cfg_period_ns = 9.93;
+    u_link.latency_min = 10;
+    u_link.latency_max = 80;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 29, 20);
+    join_none
+    for (int round = 0; round < 42; round++) begin
+      wait_cycles(int'($urandom_range(60, 0)));
+      register_hit(hit_t'(round % 3), round % 2 == 1, round / 3, 40.0);
+    end
+    traffic_on = 1'b0;
+    wait_idle(3000, "traffic across resets");
+  endtask
+
+  // 12. registers
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [47:0] addr;
+    int requests;
+    max_cycles = 20000;
+    u_link.latency_min = 30;
+    u_link.latency_max = 90;
+
+    // reset values
+    u_reg.expect_read(REG_ID, ID_VALUE, '1);
+    u_reg.expect_read(REG_CONTROL, WINDOW_RESET, '1);
+    u_reg.expect_read(REG_LINK_STATUS, 32'(u_link.request_credits), '1);
+    u_reg.expect_read(REG_REQUEST_COUNT, 0, '1);
+    u_reg.expect_read(REG_RESPONSE_COUNT, 0, '1);
+    u_reg.expect_read(REG_ERROR_COUNT, 0, '1);
+    u_reg.expect_read(REG_LIVE_COUNT, 0, '1);
+    u_reg.expect_read(16'h001C, 0, '1);
+    u_reg.expect_read(16'h0100, 0, '1);
+    u_reg.expect_read(16'hFFFC, 0, '1);
+    u_reg.expect_read(16'h0007, WINDOW_RESET, '1);
+
+    // writes to read-only and unmapped addresses, unused bits
+    u_reg.write(REG_ID, 32'h0);
+    u_reg.write(REG_LINK_STATUS, 32'hffff_ffff);
+    u_reg.write(REG_REQUEST_COUNT, 32'h1234);
+    u_reg.write(16'h0040, 32'hffff_ffff);
+    u_reg.expect_read(REG_ID, ID_VALUE, '1);
+    u_reg.expect_read(REG_REQUEST_COUNT, 0, '1);
+    u_reg.expect_read(16'h0040, 0, '1);
+    u_reg.write(REG_CONTROL, 32'hffff_ff37);
+    u_reg.expect_read(REG_CONTROL, 32'h37, '1);
+
+    // counters after traffic with held responses
+    u_link.hold = 1'b1;
+    for (int index = 0; index < 40; index++) read(5'(index % 4), fresh_line(index % 8));
+    for (int index = 0; index < 24; index++) write(5'(4 + index % 4), fresh_line(index % 8));
+    read(5'd9, fresh_line(0), 3'd6, CACHE_MODIFIABLE, 8'd1);
+    wait_requests(64, 1000, "held traffic");
+    wait_cycles(50);
+    u_reg.expect_read(REG_LIVE_COUNT, {16'd24, 16'd40}, '1);
+    u_reg.expect_read(REG_REQUEST_COUNT, 64, '1);
+    u_reg.expect_read(REG_LINK_STATUS, 32'(u_link.request_credits), 32'hff);
+    u_link.hold = 1'b0;
+    u_link.release_all(1, 60);
+    wait_idle(2000, "counters");
+    check_counters_idle("registers");
+    u_reg.expect_read(REG_ERROR_COUNT, 1, '1);
+
+    // CONTROL.window 0 turns merging off
+    u_reg.write(REG_CONTROL, 32'd0);
+    u_sb.merge_off = 1'b1;
+    addr = fresh_line(2);
+    write(5'd5, addr, 64'h1);
+    write(5'd5, addr, 64'h2);
+    wait_idle(500, "window 0");
+    expect_words(addr, 2, "two byte writes with the window at 0");
+    u_sb.merge_off = 1'b0;
+
+    // a long window merges, a short one does not
+    u_reg.write(REG_CONTROL, 32'd200);
+    addr = fresh_line(3);
+    write(5'd5, addr, 64'h1);
+    wait_cycles(150);
+    write(5'd5, addr, 64'h2);
+    wait_idle(800, "window 200");
+    expect_words(addr, 1, "writes 150 cycles apart with a 200-cycle window");
+    u_reg.write(REG_CONTROL, 32'd4);
+    addr = fresh_line(3);
+    write(5'd5, addr, 64'h1);
+    wait_cycles(12);
+    write(5'd5, addr, 64'h2);
+    wait_idle(800, "window 4");
+    expect_words(addr, 2, "writes 12 cycles apart with a 4-cycle window");
+
+    // an open entry keeps the window it opened with
+    u_reg.write(REG_CONTROL, 32'd250);
+    addr = fresh_line(4);
+    write(5'd6, addr, 64'h1);
+    u_reg.write(REG_CONTROL, 32'd2);
+    write(5'd6, addr, 64'h2);
+    wait_idle(800, "window change while open");
+    expect_words(addr, 1, "entry opened with a 250-cycle window after CONTROL changed to 2");
+    u_reg.expect_read(REG_CONTROL, 32'd2, '1);
+    requests = u_sb.requests;
+    u_reg.expect_read(REG_REQUEST_COUNT, requests, '1);
+  endtask
+
+  // end of run
+  task automatic finish();
+    int total;
+    if (done) return;
+    done = 1'b1;
+    total = errors + u_sb.errors + u_link.errors + u_reg.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("summary: %0d bench, %0d scoreboard, %0d link, %0d register errors",
+             errors, u_sb.errors, u_link.errors, u_reg.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  initial begin
+    for (int slice = 0; slice < 8; slice++) line_count[slice] = 0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    if ($value$plusargs("cfg_period_ns=%f", cfg_period_ns)) begin
+    end
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    u_sb.trace = $test$plusargs("trace");
+
+    // Both resets fall just after time 0, so that their asynchronous assertion acts before the
+    // first clock edge, and last their minimum length in the reset test.
+    #(0.2ns);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    controller_rst_n = 1'b0;
+    #((test_name == "min_resets" ? 40.0 : 100.0) * 1ns);
+    @(posedge clk);
+    #(period_ns * 0.4 * 1ns);
+    rst_n = 1'b1;
+    controller_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_link_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "single_id": test_single_id();
+      "live_limit": test_live_limit();
+      "latency": test_latency();
+      "merging": test_merging();
+      "atomics": test_atomics();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "reset_traffic": test_reset_traffic();
+      "cfg_reset": test_cfg_reset();
+      "min_resets": test_min_resets();
+      "registers": test_registers();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish();
+  end
+
+endmodule
