@@ -1,7 +1,7 @@
 package rmu_pkg;
 
   // combine buffer
-  localparam int COMBINE_ENTRIES = 4;
+  localparam int COMBINE_ENTRIES = 2;
   localparam int MERGE_COUNT_WIDTH = 5;
   localparam int MERGE_LIMIT = 32;
   localparam int WINDOW_WIDTH = 8;

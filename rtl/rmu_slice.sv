@@ -368,7 +368,6 @@ module rmu_slice
   );
 
   // ORT
-  logic [ID_WIDTH-1:0]          ort_id;
   logic [SEQ_WIDTH-1:0]         ort_seq;
   logic [MERGE_COUNT_WIDTH-1:0] ort_merge;
 
@@ -384,7 +383,6 @@ module rmu_slice
     .write_mask  (issue_mask),
     .info_read   (arrival_valid),
     .info_tag    (arrival_tag),
-    .info_id     (ort_id),
     .info_seq    (ort_seq),
     .info_merge  (ort_merge),
     .mask_read   (mask_read),
@@ -399,11 +397,11 @@ module rmu_slice
     .issue_valid         (issue_valid),
     .issue_tag           (issue_tag),
     .issue_class         (issue_class),
+    .issue_id            (issue_id),
     .arrival_valid       (arrival_valid),
     .arrival_tag         (arrival_tag),
     .arrival_status      (arrival_status),
     .arrival_has_data    (arrival_has_data),
-    .ort_id              (ort_id),
     .ort_seq             (ort_seq),
     .ort_merge           (ort_merge),
     .line_done           (line_done),

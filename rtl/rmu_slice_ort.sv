@@ -17,7 +17,6 @@ module rmu_slice_ort
   // fields read when the response arrives
   input  logic                          info_read,
   input  logic [TAG_WIDTH-1:0]          info_tag,
-  output logic [ID_WIDTH-1:0]           info_id,
   output logic [SEQ_WIDTH-1:0]          info_seq,
   output logic [MERGE_COUNT_WIDTH-1:0]  info_merge,
 
@@ -29,8 +28,8 @@ module rmu_slice_ort
 
   logic [63:0] info_row;
 
-  // Row {line, class, id, seq, merge}. The return path reads back only id, seq and merge; the
-  // class it needs earlier is kept in flops by the return state.
+  // Row {line, class, id, seq, merge}. The return path reads back only seq and merge. The class
+  // and ID, which it needs earlier, are kept in flops by the return state from issue.
   rmu_ram_1r1w_128x64 u_info (
     .clk           (clk),
     .write_enable  (write_valid),
@@ -53,6 +52,5 @@ module rmu_slice_ort
 
   assign info_merge = info_row[MERGE_COUNT_WIDTH-1:0];
   assign info_seq = info_row[MERGE_COUNT_WIDTH +: SEQ_WIDTH];
-  assign info_id = info_row[MERGE_COUNT_WIDTH + SEQ_WIDTH +: ID_WIDTH];
 
 endmodule

@@ -272,8 +272,14 @@ module rmu_slice_response
   end
 
   // the return arbiter never grants this slice's R in two consecutive cycles
+  // The check waits for the first reset, because registers start from any state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen) begin
       assert (!(read_start && s1_valid));
     end
   end

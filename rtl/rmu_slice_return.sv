@@ -1,19 +1,22 @@
 // Return state of the slice.
-// Each tag keeps the ID, number, class, merge count and status of its request once the response
-// has arrived, and a 2-bit nearness: how far its number is ahead of our local copy of the next
-// return number of its ID and direction (0, 1, 2, or 3 for further). The nearness is computed once
-// at arrival and then moved by the advance broadcasts, so that no tag compares its number against
-// the 32 copies. Every cycle the R and B candidate registers are reloaded with the nearest ready tag.
+// Each tag keeps the class and ID of its request from issue, and the number, merge count and status
+// once the response has arrived, with a 2-bit nearness: how far its number is ahead of our local copy
+// of the next return number of its ID and direction (0, 1, 2, or 3 for further). The nearness is
+// computed once at arrival and then moved by the advance broadcasts, so that no tag compares its
+// number against the 32 copies. Every cycle the R and B candidate registers are reloaded with the
+// nearest ready tag. The grant pins come late, so the choice leaves out the tag shown in the last
+// cycle, and the pin only decides at the end whether that tag may be shown again.
 module rmu_slice_return
   import rmu_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset_n,
 
-  // class of a tag at issue
+  // class and ID of a tag at issue
   input  logic                          issue_valid,
   input  logic [TAG_WIDTH-1:0]          issue_tag,
   input  logic [1:0]                    issue_class,
+  input  logic [ID_WIDTH-1:0]           issue_id,
 
   // response in the slice's response register
   input  logic                          arrival_valid,
@@ -22,7 +25,6 @@ module rmu_slice_return
   output logic                          arrival_has_data,
 
   // ORT row of that response, one cycle later
-  input  logic [ID_WIDTH-1:0]           ort_id,
   input  logic [SEQ_WIDTH-1:0]          ort_seq,
   input  logic [MERGE_COUNT_WIDTH-1:0]  ort_merge,
 
@@ -30,7 +32,7 @@ module rmu_slice_return
   input  logic                          line_done,
   input  logic [TAG_WIDTH-1:0]          line_done_tag,
 
-  // grants and advances, from the pin registers
+  // grants from the pins, advances from the pin registers
   input  logic                          rcand_grant,
   input  logic                          bcand_grant,
   input  logic                          advance_read_valid,
@@ -84,7 +86,10 @@ module rmu_slice_return
   logic [TAG_WIDTH-1:0] arrived_tag;
   logic [1:0]           arrived_status;
   logic                 arrived_ordered_write;
+  logic [ID_WIDTH-1:0]  arrived_id;
+  logic [SEQ_WIDTH-1:0] arrived_local;
   logic [1:0]           arrival_class;
+  logic [ID_WIDTH-1:0]  arrival_id;
 
   // Candidates on show and one cycle before, as one-hot halves of the tag (8 x 16) so that each
   // tag finds itself with one AND gate
@@ -102,16 +107,20 @@ module rmu_slice_return
   logic [1:0]                   r_cand_status;
   logic [TAG_WIDTH-1:0]         r_shown_tag;
   logic [ID_WIDTH-1:0]          r_shown_id;
+  logic [SEQ_WIDTH-1:0]         r_shown_seq;
   logic [1:0]                   r_shown_status;
   logic                         r_shown_unordered;
   logic [TAG_WIDTH-1:0]         b_cand_tag;
   logic [MERGE_COUNT_WIDTH-1:0] b_cand_merge;
   logic [TAG_WIDTH-1:0]         b_shown_tag;
+  logic [ID_WIDTH-1:0]          b_shown_id;
   logic [SEQ_WIDTH-1:0]         b_shown_seq;
+  logic [1:0]                   b_shown_resp;
   logic [MERGE_COUNT_WIDTH-1:0] b_shown_merge;
 
-  // class lookup at arrival
+  // class and ID lookup at arrival
   assign arrival_class = tag_class[arrival_tag];
+  assign arrival_id = tag_id[arrival_tag];
   assign arrival_has_data = (arrival_class == CLASS_READ) || (arrival_class == CLASS_FETCH);
 
   always_ff @(posedge clk) begin
@@ -123,49 +132,83 @@ module rmu_slice_return
     end
   end
 
+  // The local copy of the arriving tag's ID is looked up from the response register, a cycle
+  // before the ORT row comes out, so that the late ORT data only meets three short compares.
+  logic                 arrival_ordered_write;
+  logic                 arrival_advanced;
+  logic [SEQ_WIDTH-1:0] arrival_local;
+
+  assign arrival_ordered_write = (arrival_class != CLASS_READ);
+  assign arrival_advanced = arrival_ordered_write ? (advance_write_valid && advance_write_id == arrival_id)
+                                                  : (advance_read_valid && advance_read_id == arrival_id);
+  assign arrival_local = arrival_ordered_write ? local_write[arrival_id] : local_read[arrival_id];
+
   always_ff @(posedge clk) begin
     arrived_tag <= arrival_tag;
     arrived_status <= arrival_status;
-    arrived_ordered_write <= (arrival_class != CLASS_READ);
+    arrived_ordered_write <= arrival_ordered_write;
+    arrived_id <= arrival_id;
+    arrived_local <= arrival_local + SEQ_WIDTH'(arrival_advanced);
   end
 
-  // advances
-  logic [SEQ_WIDTH-1:0] read_current;
-  logic [SEQ_WIDTH-1:0] write_current;
+  // local copies, each with its own increment
+  for (genvar id = 0; id < ID_COUNT; id++) begin : g_local
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        local_read[id] <= '0;
+        local_write[id] <= '0;
+      end
+      else begin
+        if (advance_read_valid && advance_read_id == ID_WIDTH'(id)) begin
+          local_read[id] <= local_read[id] + SEQ_WIDTH'(1);
+        end
+        if (advance_write_valid && advance_write_id == ID_WIDTH'(id)) begin
+          local_write[id] <= local_write[id] + SEQ_WIDTH'(1);
+        end
+      end
+    end
+  end
+
+  // far tags that an advance brings to distance 2
   logic [SEQ_WIDTH-1:0] read_target;
   logic [SEQ_WIDTH-1:0] write_target;
 
-  assign read_current = local_read[advance_read_id];
-  assign write_current = local_write[advance_write_id];
-  assign read_target = read_current + SEQ_WIDTH'(3);
-  assign write_target = write_current + SEQ_WIDTH'(3);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      local_read <= '0;
-      local_write <= '0;
-    end
-    else begin
-      if (advance_read_valid) begin
-        local_read[advance_read_id] <= read_current + SEQ_WIDTH'(1);
-      end
-      if (advance_write_valid) begin
-        local_write[advance_write_id] <= write_current + SEQ_WIDTH'(1);
-      end
-    end
-  end
+  assign read_target = local_read[advance_read_id] + SEQ_WIDTH'(3);
+  assign write_target = local_write[advance_write_id] + SEQ_WIDTH'(3);
 
   // nearness of the arriving response
-  logic [SEQ_WIDTH-1:0] arrival_local;
   logic                 arrival_same_cycle;
-  logic [SEQ_WIDTH-1:0] arrival_distance;
+  logic [SEQ_WIDTH-1:0] local_plus1;
+  logic [SEQ_WIDTH-1:0] local_plus2;
+  logic [SEQ_WIDTH-1:0] local_plus3;
+  logic [SEQ_WIDTH-1:0] near0_seq;
+  logic [SEQ_WIDTH-1:0] near1_seq;
+  logic [SEQ_WIDTH-1:0] near2_seq;
   logic [1:0]           arrival_near;
 
-  assign arrival_local = arrived_ordered_write ? local_write[ort_id] : local_read[ort_id];
-  assign arrival_same_cycle = arrived_ordered_write ? (advance_write_valid && advance_write_id == ort_id)
-                                                    : (advance_read_valid && advance_read_id == ort_id);
-  assign arrival_distance = ort_seq - arrival_local - SEQ_WIDTH'(arrival_same_cycle);
-  assign arrival_near = (arrival_distance > SEQ_WIDTH'(2)) ? 2'd3 : arrival_distance[1:0];
+  assign arrival_same_cycle = arrived_ordered_write ? (advance_write_valid && advance_write_id == arrived_id)
+                                                    : (advance_read_valid && advance_read_id == arrived_id);
+  assign local_plus1 = arrived_local + SEQ_WIDTH'(1);
+  assign local_plus2 = arrived_local + SEQ_WIDTH'(2);
+  assign local_plus3 = arrived_local + SEQ_WIDTH'(3);
+  assign near0_seq = arrival_same_cycle ? local_plus1 : arrived_local;
+  assign near1_seq = arrival_same_cycle ? local_plus2 : local_plus1;
+  assign near2_seq = arrival_same_cycle ? local_plus3 : local_plus2;
+
+  always_comb begin
+    if (ort_seq == near0_seq) begin
+      arrival_near = 2'd0;
+    end
+    else if (ort_seq == near1_seq) begin
+      arrival_near = 2'd1;
+    end
+    else if (ort_seq == near2_seq) begin
+      arrival_near = 2'd2;
+    end
+    else begin
+      arrival_near = 2'd3;
+    end
+  end
 
   // granted B
   logic                         b_last;
@@ -184,7 +227,8 @@ module rmu_slice_return
   logic [SLICE_TAGS-1:0] b_near1;
   logic [SLICE_TAGS-1:0] b_near2;
   logic [SLICE_TAGS-1:0] tag_fetch;
-  logic [SLICE_TAGS-1:0] r_exclude;
+  logic [SLICE_TAGS-1:0] r_shown;
+  logic [SLICE_TAGS-1:0] b_shown;
   logic [SLICE_TAGS-1:0] b_exclude;
 
   for (genvar tag = 0; tag < SLICE_TAGS; tag++) begin : g_tag
@@ -194,8 +238,7 @@ module rmu_slice_return
     logic       arrived_here;
     logic       r_granted_here;
     logic       b_granted_here;
-    logic       r_shown_here;
-    logic       b_shown_here;
+    logic       b_on_show_here;
     logic [1:0] near_next;
 
     assign ordered_write = (tag_class[tag] != CLASS_READ);
@@ -204,10 +247,11 @@ module rmu_slice_return
                                     : (advance_read_valid && advance_read_id == tag_id[tag]);
     assign reached = (tag_seq[tag] == (ordered_write ? write_target : read_target));
     assign arrived_here = arrived_valid && (arrived_tag == TAG_WIDTH'(tag));
-    assign r_granted_here = rcand_grant && r_shown_high[tag / 16] && r_shown_low[tag % 16];
-    assign b_granted_here = bcand_grant && b_shown_high[tag / 16] && b_shown_low[tag % 16];
-    assign r_shown_here = r_cand_high[tag / 16] && r_cand_low[tag % 16];
-    assign b_shown_here = b_cand_high[tag / 16] && b_cand_low[tag % 16];
+    assign r_shown[tag] = r_shown_high[tag / 16] && r_shown_low[tag % 16];
+    assign b_shown[tag] = b_shown_high[tag / 16] && b_shown_low[tag % 16];
+    assign b_on_show_here = b_cand_high[tag / 16] && b_cand_low[tag % 16];
+    assign r_granted_here = rcand_grant && r_shown[tag];
+    assign b_granted_here = bcand_grant && b_shown[tag];
 
     // A granted merged write moves to its next number, one further from the local copy, until
     // the advance of the grant comes back. A tag at distance 0 that sees an advance without a
@@ -237,9 +281,9 @@ module rmu_slice_return
       tag_near[tag] <= near_next;
       if (issue_valid && issue_tag == TAG_WIDTH'(tag)) begin
         tag_class[tag] <= issue_class;
+        tag_id[tag] <= issue_id;
       end
       if (arrived_here) begin
-        tag_id[tag] <= ort_id;
         tag_seq[tag] <= ort_seq;
         tag_merge[tag] <= ort_merge;
         tag_status[tag] <= arrived_status;
@@ -275,12 +319,12 @@ module rmu_slice_return
       end
     end
 
-    // Leave out the tag on show, which may be granted now, and the tag just granted, whose state
-    // changes at the next edge. An R shown in the cycle after a grant to this slice cannot be
-    // granted, since the arbiter never grants one slice's R twice running, so it stays in. An
-    // atomic's R is unordered and goes with the nearest.
-    assign r_exclude[tag] = (r_shown_here && !rcand_grant) || r_granted_here;
-    assign b_exclude[tag] = b_shown_here || b_granted_here;
+    // The R on show stays in the choice. If it is granted, the arbiter grants no R of this slice
+    // in the next cycle, so showing it once more costs nothing, and it is never granted twice, even
+    // as an atomic's R, whose number the arbiter does not check. The B on show is left out: shown
+    // again after a grant it would only waste the next cycle, in which another B of this slice may
+    // be granted. An atomic's R is unordered and goes with the nearest.
+    assign b_exclude[tag] = b_on_show_here || b_shown[tag];
     assign r_near0[tag] = r_ready[tag] && (tag_fetch[tag] || tag_near[tag] == 2'd0);
     assign r_near1[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd1;
     assign r_near2[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd2;
@@ -297,24 +341,33 @@ module rmu_slice_return
   logic                  r_found;
   logic                  b_found;
 
+  logic                  r_found_near0;
+  logic                  r_found_near1;
+  logic                  b_found_near0;
+  logic                  b_found_near1;
+
   rmu_slice_select u_r_select (
-    .near0   (r_near0),
-    .near1   (r_near1),
-    .near2   (r_near2),
-    .exclude (r_exclude),
-    .last    (r_last),
-    .pick    (r_pick),
-    .found   (r_found)
+    .near0       (r_near0),
+    .near1       (r_near1),
+    .near2       (r_near2),
+    .exclude     (r_shown),
+    .last        (r_last),
+    .pick        (r_pick),
+    .found       (r_found),
+    .found_near0 (r_found_near0),
+    .found_near1 (r_found_near1)
   );
 
   rmu_slice_select u_b_select (
-    .near0   (b_near0),
-    .near1   (b_near1),
-    .near2   (b_near2),
-    .exclude (b_exclude),
-    .last    (b_last_pick),
-    .pick    (b_pick),
-    .found   (b_found)
+    .near0       (b_near0),
+    .near1       (b_near1),
+    .near2       (b_near2),
+    .exclude     (b_exclude),
+    .last        (b_last_pick),
+    .pick        (b_pick),
+    .found       (b_found),
+    .found_near0 (b_found_near0),
+    .found_near1 (b_found_near1)
   );
 
   // fields of the picked tags
@@ -354,6 +407,54 @@ module rmu_slice_return
     end
   end
 
+  // picks as one-hot halves
+  logic [HIGH_COUNT-1:0] r_pick_high;
+  logic [HIGH_COUNT-1:0] b_pick_high;
+  logic [15:0]           r_pick_low;
+  logic [15:0]           b_pick_low;
+
+  always_comb begin
+    r_pick_low = '0;
+    b_pick_low = '0;
+    for (int high = 0; high < HIGH_COUNT; high++) begin
+      r_pick_high[high] = |r_pick[high*16 +: 16];
+      b_pick_high[high] = |b_pick[high*16 +: 16];
+      r_pick_low = r_pick_low | r_pick[high*16 +: 16];
+      b_pick_low = b_pick_low | b_pick[high*16 +: 16];
+    end
+  end
+
+  // The tag shown in the last cycle comes back when its grant pin is low and it is nearer than
+  // every tag of the choice, so that a candidate that lost is not held back for a cycle. On a tie
+  // the choice wins, which rotates among equals.
+  logic r_shown_near0;
+  logic r_shown_near1;
+  logic r_shown_near2;
+  logic b_shown_near0;
+  logic b_shown_near1;
+  logic b_shown_near2;
+  logic r_shown_wins;
+  logic b_shown_wins;
+  logic r_again;
+  logic b_again;
+
+  assign r_shown_near0 = |(r_near0 & r_shown);
+  assign r_shown_near1 = |(r_near1 & r_shown);
+  assign r_shown_near2 = |(r_near2 & r_shown);
+  assign b_shown_near0 = |(b_near0 & b_shown);
+  assign b_shown_near1 = |(b_near1 & b_shown);
+  assign b_shown_near2 = |(b_near2 & b_shown);
+
+  assign r_shown_wins = (r_shown_near0 && !r_found_near0)
+                     || (r_shown_near1 && !r_found_near0 && !r_found_near1)
+                     || (r_shown_near2 && !r_found);
+  assign b_shown_wins = (b_shown_near0 && !b_found_near0)
+                     || (b_shown_near1 && !b_found_near0 && !b_found_near1)
+                     || (b_shown_near2 && !b_found);
+
+  assign r_again = r_shown_wins && !rcand_grant;
+  assign b_again = b_shown_wins && !bcand_grant;
+
   // candidate registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -361,77 +462,87 @@ module rmu_slice_return
       bcand_valid <= 1'b0;
       r_last <= '0;
       b_last_pick <= '0;
-    end
-    else begin
-      rcand_valid <= r_found;
-      bcand_valid <= b_found;
-      if (r_found) begin
-        r_last <= r_pick_tag;
-      end
-      if (b_found) begin
-        b_last_pick <= b_pick_tag;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rcand_id <= r_pick_id;
-    rcand_seq <= r_pick_seq;
-    rcand_unordered <= r_pick_fetch;
-    r_cand_tag <= r_pick_tag;
-    r_cand_status <= r_pick_status;
-    bcand_id <= b_pick_id;
-    bcand_seq <= b_pick_seq;
-    bcand_resp <= b_pick_status;
-    b_cand_tag <= b_pick_tag;
-    b_cand_merge <= b_pick_merge;
-  end
-
-  // picks as one-hot halves
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       r_cand_high <= '0;
       b_cand_high <= '0;
       r_shown_high <= '0;
       b_shown_high <= '0;
     end
     else begin
-      for (int high = 0; high < HIGH_COUNT; high++) begin
-        r_cand_high[high] <= |r_pick[high*16 +: 16];
-        b_cand_high[high] <= |b_pick[high*16 +: 16];
+      rcand_valid <= r_found || r_again;
+      bcand_valid <= b_found || b_again;
+      if (r_again) begin
+        r_last <= r_shown_tag;
+        r_cand_high <= r_shown_high;
+      end
+      else begin
+        if (r_found) begin
+          r_last <= r_pick_tag;
+        end
+        r_cand_high <= r_pick_high;
+      end
+      if (b_again) begin
+        b_last_pick <= b_shown_tag;
+        b_cand_high <= b_shown_high;
+      end
+      else begin
+        if (b_found) begin
+          b_last_pick <= b_pick_tag;
+        end
+        b_cand_high <= b_pick_high;
       end
       r_shown_high <= r_cand_high;
       b_shown_high <= b_cand_high;
     end
   end
 
-  logic [15:0] r_pick_low;
-  logic [15:0] b_pick_low;
-
-  always_comb begin
-    r_pick_low = '0;
-    b_pick_low = '0;
-    for (int high = 0; high < HIGH_COUNT; high++) begin
-      r_pick_low = r_pick_low | r_pick[high*16 +: 16];
-      b_pick_low = b_pick_low | b_pick[high*16 +: 16];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    r_cand_low <= r_pick_low;
-    b_cand_low <= b_pick_low;
-    r_shown_low <= r_cand_low;
-    b_shown_low <= b_cand_low;
+    if (r_again) begin
+      rcand_id <= r_shown_id;
+      rcand_seq <= r_shown_seq;
+      rcand_unordered <= r_shown_unordered;
+      r_cand_tag <= r_shown_tag;
+      r_cand_status <= r_shown_status;
+      r_cand_low <= r_shown_low;
+    end
+    else begin
+      rcand_id <= r_pick_id;
+      rcand_seq <= r_pick_seq;
+      rcand_unordered <= r_pick_fetch;
+      r_cand_tag <= r_pick_tag;
+      r_cand_status <= r_pick_status;
+      r_cand_low <= r_pick_low;
+    end
+    if (b_again) begin
+      bcand_id <= b_shown_id;
+      bcand_seq <= b_shown_seq;
+      bcand_resp <= b_shown_resp;
+      b_cand_tag <= b_shown_tag;
+      b_cand_merge <= b_shown_merge;
+      b_cand_low <= b_shown_low;
+    end
+    else begin
+      bcand_id <= b_pick_id;
+      bcand_seq <= b_pick_seq;
+      bcand_resp <= b_pick_status;
+      b_cand_tag <= b_pick_tag;
+      b_cand_merge <= b_pick_merge;
+      b_cand_low <= b_pick_low;
+    end
   end
 
   // what was on show when the grant was sampled
   always_ff @(posedge clk) begin
+    r_shown_low <= r_cand_low;
+    b_shown_low <= b_cand_low;
     r_shown_tag <= r_cand_tag;
     r_shown_id <= rcand_id;
+    r_shown_seq <= rcand_seq;
     r_shown_status <= r_cand_status;
     r_shown_unordered <= rcand_unordered;
     b_shown_tag <= b_cand_tag;
+    b_shown_id <= bcand_id;
     b_shown_seq <= bcand_seq;
+    b_shown_resp <= bcand_resp;
     b_shown_merge <= b_cand_merge;
   end
 

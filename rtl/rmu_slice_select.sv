@@ -8,7 +8,9 @@ module rmu_slice_select
   input  logic [SLICE_TAGS-1:0] exclude,
   input  logic [TAG_WIDTH-1:0]  last,
   output logic [SLICE_TAGS-1:0] pick,
-  output logic                  found
+  output logic                  found,
+  output logic                  found_near0,
+  output logic                  found_near1
 );
 
   logic [SLICE_TAGS-1:0] chosen;
@@ -26,11 +28,14 @@ module rmu_slice_select
   assign class1 = near1 & ~exclude;
   assign class2 = near2 & ~exclude;
 
+  assign found_near0 = |class0;
+  assign found_near1 = |class1;
+
   always_comb begin
-    if (|class0) begin
+    if (found_near0) begin
       chosen = class0;
     end
-    else if (|class1) begin
+    else if (found_near1) begin
       chosen = class1;
     end
     else begin

@@ -20,6 +20,8 @@ module rmu_slice_tags
 );
 
   logic [SLICE_TAGS-1:0] free;
+  logic                  write_freed;
+  logic [TAG_WIDTH-1:0]  write_freed_tag;
   logic [SLICE_TAGS-1:0] freed;
   logic [SLICE_TAGS-1:0] offered;
   logic [SLICE_TAGS-1:0] keep_all;
@@ -35,9 +37,24 @@ module rmu_slice_tags
   logic                  read_holds;
   logic                  write_holds;
 
+  // A write is freed by the B grant pin, which comes late in the cycle, so the free is registered
+  // before it meets the choice of the next tag. Its tag is offered one cycle later than a read's.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_freed <= 1'b0;
+    end
+    else begin
+      write_freed <= write_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_freed_tag <= write_free_tag;
+  end
+
   for (genvar index = 0; index < SLICE_TAGS; index++) begin : g_tag
     assign freed[index] = (read_free && read_free_tag == TAG_WIDTH'(index))
-                       || (write_free && write_free_tag == TAG_WIDTH'(index));
+                       || (write_freed && write_freed_tag == TAG_WIDTH'(index));
     assign offered[index] = (tag == TAG_WIDTH'(index));
   end
 
@@ -73,7 +90,7 @@ module rmu_slice_tags
   logic [7:0] write_held_next;
 
   assign read_held_next = read_held + 8'(allocate && !allocate_write) - 8'(read_free);
-  assign write_held_next = write_held + 8'(allocate && allocate_write) - 8'(write_free);
+  assign write_held_next = write_held + 8'(allocate && allocate_write) - 8'(write_freed);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
