@@ -83,6 +83,9 @@ module rmu
   localparam int R_DEPTH = 6;
   localparam int B_DEPTH = 3;
 
+  // error responder queue depth of each direction
+  localparam int ERROR_DEPTH = 2;
+
   // resets
   logic port_reset_n;
   logic core_reset_n;
@@ -239,14 +242,15 @@ module rmu
 
   // steering
   logic [WINDOW_WIDTH-1:0] ctl_window;
-  logic                    error_read_room;
-  logic                    error_write_room;
   logic                    error_read_push;
   logic                    error_write_push;
   logic [SLICES-1:0]       req_read_credit;
   logic [SLICES-1:0]       req_write_credit;
 
-  rmu_steering u_steering (
+  logic error_read_answered;
+  logic error_write_answered;
+
+  rmu_steering #(.ERROR_DEPTH(ERROR_DEPTH)) u_steering (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .ctl_window         (ctl_window),
@@ -262,8 +266,8 @@ module rmu
     .write_seq          (write_candidate_seq),
     .write_payload      (write_candidate_payload),
     .write_take         (write_candidate_take),
-    .error_read_room    (error_read_room),
-    .error_write_room   (error_write_room),
+    .error_read_credit  (error_read_answered),
+    .error_write_credit (error_write_answered),
     .slice_read_credit  (req_read_credit),
     .slice_write_credit (req_write_credit),
     .req_valid          (req_valid),
@@ -297,10 +301,8 @@ module rmu
   logic                 error_beat_valid;
   logic [ID_WIDTH-1:0]  error_beat_id;
   logic                 error_beat_last;
-  logic                 error_read_answered;
-  logic                 error_write_answered;
 
-  rmu_error_responder u_error (
+  rmu_error_responder #(.DEPTH(ERROR_DEPTH)) u_error (
     .clk                   (clk),
     .rst_n                 (core_reset_n),
     .read_push             (error_read_push),
@@ -308,8 +310,6 @@ module rmu
     .push_id               (req_id),
     .push_seq              (req_seq),
     .push_length           (req_length),
-    .read_room             (error_read_room),
-    .write_room            (error_write_room),
     .read_candidate_valid  (error_read_valid),
     .read_candidate_id     (error_read_id),
     .read_candidate_seq    (error_read_seq),

@@ -4,7 +4,9 @@
 // beat reaches the R bus through a delay equal to a slice's grant-to-data time.
 module rmu_error_responder
   import rmu_pkg::*;
-(
+#(
+  parameter int DEPTH = 2
+) (
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -14,8 +16,6 @@ module rmu_error_responder
   input  logic [ID_WIDTH-1:0]  push_id,
   input  logic [SEQ_WIDTH-1:0] push_seq,
   input  logic [7:0]           push_length,
-  output logic                 read_room,
-  output logic                 write_room,
 
   // candidates and grants
   output logic                 read_candidate_valid,
@@ -38,7 +38,6 @@ module rmu_error_responder
   output logic                 write_answered
 );
 
-  localparam int DEPTH = 2;
   localparam int BEAT_DELAY = 4;
 
   // read queue
@@ -51,7 +50,6 @@ module rmu_error_responder
   logic [7:0]           beat_count;
   logic                 read_pop;
 
-  assign read_room = read_count == 2'd0 || (read_count == 2'd1 && !read_push);
   assign read_candidate_valid = read_count != 2'd0;
   assign read_candidate_id = read_id[read_head];
   assign read_candidate_seq = read_seq[read_head];
@@ -93,7 +91,6 @@ module rmu_error_responder
   logic                 write_tail;
   logic [1:0]           write_count;
 
-  assign write_room = write_count == 2'd0 || (write_count == 2'd1 && !write_push);
   assign write_candidate_valid = write_count != 2'd0;
   assign write_candidate_id = write_id[write_head];
   assign write_candidate_seq = write_seq[write_head];

@@ -100,12 +100,19 @@ module rmu_fence_tracker
     end
   end
 
-  // total for the register block
+  // total for the register block, a cycle behind the counts
+  logic total_up;
+  logic total_down;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      total_up <= 1'b0;
+      total_down <= 1'b0;
       live_total <= '0;
     end else begin
-      live_total <= live_total + 16'(issue_valid) - 16'(advance_valid);
+      total_up <= issue_valid;
+      total_down <= advance_valid;
+      live_total <= live_total + 16'(total_up) - 16'(total_down);
     end
   end
 

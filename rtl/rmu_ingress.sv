@@ -67,7 +67,6 @@ module rmu_ingress
   logic                    ar_valid;
   logic [AR_WIDTH-1:0]     ar_record;
 
-  logic [ID_WIDTH-1:0]     aw_id;
   logic [LINE_WIDTH-1:0]   aw_line;
   logic [7:0]              aw_length;
   logic [1:0]              aw_burst;
@@ -75,7 +74,6 @@ module rmu_ingress
   logic [5:0]              aw_atomic;
   logic [STRB_WIDTH-1:0]   w_strobe;
   logic [DATA_WIDTH-1:0]   w_data;
-  logic [ID_WIDTH-1:0]     ar_id;
   logic [ADDR_WIDTH-1:0]   ar_address;
   logic [7:0]              ar_length;
   logic [2:0]              ar_size;
@@ -83,7 +81,10 @@ module rmu_ingress
   logic                    ar_modifiable;
 
   // input registers
-  rmu_input_register #(.WIDTH(AW_WIDTH)) u_aw (
+  logic [ID_WIDTH-1:0]     aw_head_id;
+  logic [ID_WIDTH-1:0]     ar_head_id;
+
+  rmu_input_register #(.WIDTH(AW_WIDTH), .KEY_WIDTH(ID_WIDTH)) u_aw (
     .clk       (clk),
     .rst_n     (rst_n),
     .open      (ports_open),
@@ -92,6 +93,7 @@ module rmu_ingress
     .in_data   ({axi_awid, axi_awline, axi_awlen, axi_awburst, axi_awmodifiable, axi_awatomic}),
     .out_valid (aw_valid),
     .out_data  (aw_record),
+    .out_key   (aw_head_id),
     .out_take  (write_take)
   );
 
@@ -104,10 +106,11 @@ module rmu_ingress
     .in_data   ({axi_wstrb, axi_wdata}),
     .out_valid (w_valid),
     .out_data  (w_record),
+    .out_key   (),
     .out_take  (w_take)
   );
 
-  rmu_input_register #(.WIDTH(AR_WIDTH)) u_ar (
+  rmu_input_register #(.WIDTH(AR_WIDTH), .KEY_WIDTH(ID_WIDTH)) u_ar (
     .clk       (clk),
     .rst_n     (rst_n),
     .open      (ports_open),
@@ -116,12 +119,13 @@ module rmu_ingress
     .in_data   ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_armodifiable}),
     .out_valid (ar_valid),
     .out_data  (ar_record),
+    .out_key   (ar_head_id),
     .out_take  (read_take)
   );
 
-  assign {aw_id, aw_line, aw_length, aw_burst, aw_modifiable, aw_atomic} = aw_record;
+  assign {aw_line, aw_length, aw_burst, aw_modifiable, aw_atomic} = aw_record[AW_WIDTH-ID_WIDTH-1:0];
   assign {w_strobe, w_data} = w_record;
-  assign {ar_id, ar_address, ar_length, ar_size, ar_wrap_or_reserved, ar_modifiable} = ar_record;
+  assign {ar_address, ar_length, ar_size, ar_wrap_or_reserved, ar_modifiable} = ar_record[AR_WIDTH-ID_WIDTH-1:0];
 
   // W beats of a burst
   // A write with AWLEN > 0 is answered with SLVERR, but its AWLEN+1 beats are
@@ -165,7 +169,7 @@ module rmu_ingress
   assign write_compare_upper = atomic_compare && aw_burst == BURST_WRAP;
 
   assign write_valid = aw_valid && w_valid && last_beat;
-  assign write_id = aw_id;
+  assign write_id = aw_head_id;
   assign write_fenced = atomic || !aw_modifiable;
   assign write_payload = {write_error, write_kind, write_mergeable, write_compare_upper, aw_atomic, aw_line,
                           w_strobe, w_data};
@@ -176,7 +180,7 @@ module rmu_ingress
   assign read_error = ar_length != 8'd0 || ar_wrap_or_reserved;
 
   assign read_valid = ar_valid;
-  assign read_id = ar_id;
+  assign read_id = ar_head_id;
   assign read_fenced = !ar_modifiable;
   assign read_payload = {read_error, ar_length, ar_size, ar_address[LINE_OFFSET_WIDTH-1:0],
                          ar_address[ADDR_WIDTH-1:LINE_OFFSET_WIDTH]};

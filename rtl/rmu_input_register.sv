@@ -1,6 +1,7 @@
 // AXI input register: two slots, with ready from a flop
 module rmu_input_register #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int KEY_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +11,7 @@ module rmu_input_register #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [(KEY_WIDTH > 0 ? KEY_WIDTH : 1)-1:0] out_key,
   input  logic             out_take
 );
 
@@ -49,6 +51,26 @@ module rmu_input_register #(
     if (accept) begin
       slot[write_pointer] <= in_data;
     end
+  end
+
+  // head key
+  // The top KEY_WIDTH bits of the head (the AXI ID) also sit in a register of
+  // their own, so that the lookups by ID start from a flop and not from the
+  // slot multiplexer behind the read pointer.
+  if (KEY_WIDTH > 0) begin : g_key
+    logic [KEY_WIDTH-1:0] in_key;
+
+    assign in_key = in_data[WIDTH-1 -: KEY_WIDTH];
+
+    always_ff @(posedge clk) begin
+      if (out_take) begin
+        out_key <= (count == 2'd2) ? slot[!read_pointer][WIDTH-1 -: KEY_WIDTH] : in_key;
+      end else if (count == 2'd0) begin
+        out_key <= in_key;
+      end
+    end
+  end else begin : g_no_key
+    assign out_key = '0;
   end
 
 endmodule

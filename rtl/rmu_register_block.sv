@@ -127,21 +127,36 @@ module rmu_register_block
   end
 
   // counters
-  // Each counter steps its upper half in the same cycle as the lower half
-  // wraps, with the wrap found by a compare on the lower half's register, so
-  // the carry does not run through all 32 bits.
+  // The events come from across the die and are registered here first. Each
+  // counter steps its upper half in the same cycle as the lower half wraps, with
+  // the wrap found by compares on the lower half's register, so the carry does
+  // not run through all 32 bits.
+  logic        request_event;
+  logic        response_event;
+  logic [1:0]  error_step;
   logic [31:0] request_count;
   logic [31:0] response_count;
   logic [31:0] error_count;
   logic        request_wrap;
   logic        response_wrap;
   logic        error_wrap;
-  logic [1:0]  error_step;
 
-  assign request_wrap = request_sent && request_count[15:0] == 16'hFFFF;
-  assign response_wrap = response_received && response_count[15:0] == 16'hFFFF;
-  assign error_step = 2'(error_read_answered) + 2'(error_write_answered);
-  assign error_wrap = 17'(error_count[15:0]) + 17'(error_step) > 17'hFFFF;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_event <= 1'b0;
+      response_event <= 1'b0;
+      error_step <= '0;
+    end else begin
+      request_event <= request_sent;
+      response_event <= response_received;
+      error_step <= 2'(error_read_answered) + 2'(error_write_answered);
+    end
+  end
+
+  assign request_wrap = request_event && request_count[15:0] == 16'hFFFF;
+  assign response_wrap = response_event && response_count[15:0] == 16'hFFFF;
+  assign error_wrap = (error_step[1] && error_count[15:1] == 15'h7FFF)
+                   || (error_step[0] && error_count[15:0] == 16'hFFFF);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,9 +164,9 @@ module rmu_register_block
       response_count <= '0;
       error_count <= '0;
     end else begin
-      request_count[15:0] <= request_count[15:0] + 16'(request_sent);
+      request_count[15:0] <= request_count[15:0] + 16'(request_event);
       request_count[31:16] <= request_count[31:16] + 16'(request_wrap);
-      response_count[15:0] <= response_count[15:0] + 16'(response_received);
+      response_count[15:0] <= response_count[15:0] + 16'(response_event);
       response_count[31:16] <= response_count[31:16] + 16'(response_wrap);
       error_count[15:0] <= error_count[15:0] + 16'(error_step);
       error_count[31:16] <= error_count[31:16] + 16'(error_wrap);
@@ -167,6 +182,19 @@ module rmu_register_block
     end
   end
 
+  // status, registered here like the events
+  logic [LREQ_CREDIT_WIDTH-1:0] credits_seen;
+  logic [3:0]                   buffered_seen;
+  logic [15:0]                  live_reads_seen;
+  logic [15:0]                  live_writes_seen;
+
+  always_ff @(posedge clk) begin
+    credits_seen <= link_credits;
+    buffered_seen <= responses_buffered;
+    live_reads_seen <= live_reads;
+    live_writes_seen <= live_writes;
+  end
+
   // read data
   logic [31:0] read_value;
 
@@ -174,11 +202,11 @@ module rmu_register_block
     case (hold_address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_CONTROL: read_value = 32'(ctl_window);
-      ADDRESS_LINK_STATUS: read_value = {12'd0, responses_buffered, 8'd0, link_credits};
+      ADDRESS_LINK_STATUS: read_value = {12'd0, buffered_seen, 8'd0, credits_seen};
       ADDRESS_REQUEST_COUNT: read_value = request_count;
       ADDRESS_RESPONSE_COUNT: read_value = response_count;
       ADDRESS_ERROR_COUNT: read_value = error_count;
-      ADDRESS_LIVE_COUNT: read_value = {live_writes, live_reads};
+      ADDRESS_LIVE_COUNT: read_value = {live_writes_seen, live_reads_seen};
       default: read_value = '0;
     endcase
   end

@@ -123,9 +123,13 @@ module rmu_response_distributor
     end
   end
 
+  // The free slot takes the response port in every cycle, and becomes valid
+  // only with an arriving word. Its enables so come from the slot flags alone,
+  // and lrsp_valid reaches only the valid bits and the choice. The age bits of
+  // a free slot are not read, so they too are written in every cycle.
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (arrive && free_slot[k]) begin
+      if (free_slot[k]) begin
         slot_slice[k] <= arrive_slice;
         slot_tag[k] <= lrsp_data[TAG_WIDTH-1:0];
         slot_status[k] <= arrive_status;
@@ -134,9 +138,9 @@ module rmu_response_distributor
     end
 
     always_ff @(posedge clk) begin
-      if (arrive && free_slot[k]) begin
+      if (free_slot[k]) begin
         older[k] <= remaining;
-      end else if (arrive) begin
+      end else begin
         older[k] <= older[k] & ~free_slot;
       end
     end
@@ -172,11 +176,18 @@ module rmu_response_distributor
     end
   end
 
+  // the count is registered here, because the register block reads it from across the die
+  logic [3:0] buffered_count;
+
   always_comb begin
-    buffered = '0;
+    buffered_count = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      buffered = buffered + 4'(slot_valid[k]);
+      buffered_count = buffered_count + 4'(slot_valid[k]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    buffered <= buffered_count;
   end
 
 endmodule

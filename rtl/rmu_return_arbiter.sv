@@ -108,13 +108,22 @@ module rmu_return_arbiter
                                                                                         : next_write[write_id[s]];
   end
 
+  // The window checks wait for the first reset, because registers start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_match
     assign read_match[s] = read_seq[s][NEAR_WIDTH-1:0] == read_expected[s][NEAR_WIDTH-1:0];
     assign write_match[s] = write_seq[s][NEAR_WIDTH-1:0] == write_expected[s][NEAR_WIDTH-1:0];
 
-    read_window: assert property (@(posedge clk) disable iff (!rst_n)
+    read_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       rcand_valid[s] && !rcand_unordered[s] |-> SEQ_WIDTH'(read_seq[s] - read_expected[s] + 1'b1) <= 3);
-    write_window: assert property (@(posedge clk) disable iff (!rst_n)
+    write_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       bcand_valid[s] |-> SEQ_WIDTH'(write_seq[s] - write_expected[s] + 1'b1) <= 3);
   end
 

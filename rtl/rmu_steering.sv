@@ -5,6 +5,7 @@
 module rmu_steering
   import rmu_pkg::*;
 #(
+  parameter int ERROR_DEPTH = 2,
   parameter int READ_PAYLOAD_WIDTH = 1 + 8 + 3 + LINE_OFFSET_WIDTH + LINE_WIDTH,
   parameter int WRITE_PAYLOAD_WIDTH = 1 + 2 + 1 + 1 + 6 + LINE_WIDTH + STRB_WIDTH + DATA_WIDTH
 ) (
@@ -29,8 +30,8 @@ module rmu_steering
   output logic                           write_take,
 
   // room at the error responder and in the slice request queues
-  input  logic                           error_read_room,
-  input  logic                           error_write_room,
+  input  logic                           error_read_credit,
+  input  logic                           error_write_credit,
   input  logic [SLICES-1:0]              slice_read_credit,
   input  logic [SLICES-1:0]              slice_write_credit,
 
@@ -103,6 +104,33 @@ module rmu_steering
         read_credit_pulse[s] <= slice_read_credit[s];
         write_credit_pulse[s] <= slice_write_credit[s];
       end
+    end
+  end
+
+  // error responder credits
+  // The error responder sits beside the return arbiter, far from here, so its
+  // queue room is counted here like a slice's, from the pulses of its answers.
+  logic [1:0] error_read_credits;
+  logic [1:0] error_write_credits;
+  logic       error_read_pulse;
+  logic       error_write_pulse;
+  logic       error_read_room;
+  logic       error_write_room;
+
+  assign error_read_room = error_read_credits > 2'd1 || (error_read_credits == 2'd1 && !error_read_push);
+  assign error_write_room = error_write_credits > 2'd1 || (error_write_credits == 2'd1 && !error_write_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_read_credits <= 2'(ERROR_DEPTH);
+      error_write_credits <= 2'(ERROR_DEPTH);
+      error_read_pulse <= 1'b0;
+      error_write_pulse <= 1'b0;
+    end else begin
+      error_read_credits <= error_read_credits - 2'(error_read_push) + 2'(error_read_pulse);
+      error_write_credits <= error_write_credits - 2'(error_write_push) + 2'(error_write_pulse);
+      error_read_pulse <= error_read_credit;
+      error_write_pulse <= error_write_credit;
     end
   end
 
