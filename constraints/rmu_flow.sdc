@@ -91,9 +91,12 @@ set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[35]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[35]}]
 
 # resets
-# rst_n and cfg_rst_n have no clock at the pin. They reach the asynchronous clears of their
-# synchronizers and, through the test-mode bypass, the synchronous resets, all bounded to one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# rst_n and cfg_rst_n have no clock at the pin. Their assertion at the asynchronous clears of the
+# synchronizers is bounded to one clk period, as in functional mode. The test-mode bypass carries them
+# to the synchronous resets only in scan, where both clocks run at the shift period, so those paths get
+# one shift period, as in the shift mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [get_pins {u_reset.*.stage*/RESETN}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clk and cfg_clk crossings

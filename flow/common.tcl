@@ -117,6 +117,44 @@ proc instances_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Cells that repair adds join no region, and the legalizer would move them out of every region box. Where
+# regions exist, each such cell joins the region of the box nearest to it, which it stands in if any.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region $group]
+    }
+  }
+  if {$boxes eq {}} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest {}
+    set nearest_distance {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$nearest_distance eq {} || $distance < $nearest_distance} {
+        set nearest $box
+        set nearest_distance $distance
+      }
+    }
+    lassign $nearest x0 y0 x1 y1 region group
+    $group addInst $inst
+    $region addInst $inst
+    incr joined
+  }
+  puts "regions: $joined added cells joined the region nearest to them"
+}
+
 # Optional tool hooks, named by the make include
 proc run_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {

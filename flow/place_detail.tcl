@@ -11,6 +11,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -7,7 +7,13 @@ load_constraints
 run_hook post_read
 source $flow_dir/yield_rules.tcl
 
-global_placement -timing_driven -density $place_density
+# With regions, timing weights the nets but the netlist is left as it is, because buffers added here would
+# join no region and be placed outside every one
+set region_options {}
+if {[llength [[ord::get_db_block] getRegions]]} {
+  set region_options {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven {*}$region_options -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -density $place_density

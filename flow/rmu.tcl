@@ -14,6 +14,16 @@ set slice_master rmu_slice
 set slice_origin {31.248 45.12}
 set slice_pitch 91.728
 set macro_halo 4.0
+
+# Lengths in um of the regions in the strips. The front region takes the fence trackers and steering
+# (about 3,000 um2 of cells after repair) at half density in the north strip, and the
+# answer and receive regions add a corner of the south strip to a half of the west and east strips.
+set front_corner 150
+set control_length 80
+set answer_corner 100
+set receive_corner 80
+set arbiter_length 40
+set return_length 60
 set tap_distance 25
 
 # power grid

@@ -19,13 +19,13 @@ set pin_order {
   east {0.52 0.98} {
     lreq_valid lreq_credit lreq_data
   }
-  north {0.05 0.2} {
+  north {0.19 0.28} {
     reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata
   }
-  north {0.2 0.26} {
+  north {0.28 0.31} {
     cfg_clk cfg_rst_n rst_n test_mode scan_en
   }
-  north {0.3 0.49} {
+  north {0.33 0.49} {
     scan_in
   }
   north {0.51 0.7} {
