@@ -31,6 +31,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 foreach module $blackboxes {
   read_rtl -blackbox $module
 }
+
+# At the top, every cell takes the name of its unit (u_steering._123_), so that the floorplan can place
+# each unit in its region by name. The units keep their borders: logic shared across two of them would
+# sit in one region and serve the other from across the die.
+set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
+if {$unit_names} {
+  set_keep_hierarchy -all
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 
 # the flow SDC may source the sign-off helper
@@ -41,4 +49,8 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 10 > $out_dir/paths.rpt
-write_netlist $out_dir/netlist.v
+if {$unit_names} {
+  write_netlist -flat -paths $out_dir/netlist.v
+} else {
+  write_netlist $out_dir/netlist.v
+}

@@ -15,6 +15,8 @@ SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VTS),\
 # the flow places them, and clock gates are inferred from register enables as SYNTH_CLOCK_GATE. Flops are LVT, the first Vt named.
 SYNTH_DONT_USE = DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* DFF*_ASAP7_75t_SL
 SYNTH_CLOCK_GATE = ICGx2_ASAP7_75t_L
+# the top's cells are named by unit for its placement regions
+export SYNTH_UNIT_NAMES = $(if $(filter $(TOP),$(LEVEL)),1,0)
 
 # place and route, which takes OpenROAD's Tcl
 LAYOUT = laypnr -exit
