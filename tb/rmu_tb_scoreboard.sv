@@ -264,7 +264,8 @@ module rmu_tb_scoreboard
     live[dir][id]++;
     direction = "read";
     if (dir == 1) direction = "write";
-    if (live[dir][id] > LIVE_LIMIT)
+    // the input register may hold INPUT_HELD accepted requests past the limit, unnumbered
+    if (live[dir][id] > LIVE_LIMIT + INPUT_HELD)
       error($sformatf("ID %0d %s has %0d requests without a link response, above the live limit",
                       id, direction, live[dir][id]));
   endfunction
