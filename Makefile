@@ -10,11 +10,13 @@ TOP := rmu
 
 include tools/tools.mk
 
-BUILD := build/$(LEVEL)
+# BUILD_ROOT moves every stage output, for a trial beside the main build
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-SLICE_ABSTRACT := build/$(SLICE)/pnr/$(SLICE).lef build/$(SLICE)/pnr/$(SLICE).lib
+SLICE_ABSTRACT := $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lef $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lib
 
 # RTL files in the order of the design file, else the package first and then every other file
 DESIGN_FILE := $(if $(filter $(TOP),$(LEVEL)),design.json,designs/$(LEVEL).json)
@@ -30,7 +32,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 export FLOW_NETLIST := $(BUILD)/synth/netlist.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
-export SLICE_LEF := build/$(SLICE)/pnr/$(SLICE).lef
+export SLICE_LEF := $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lef
 
 # synthesis settings; the top takes the hardened slice as a black box with its own timing model
 export SYNTH_TOP := $(LEVEL)
@@ -42,7 +44,7 @@ ifeq ($(LEVEL),$(SLICE))
 export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
 LEVEL_INPUTS :=
 else
-export SYNTH_LIBS := $(SYNTH_CELL_LIBS) build/$(SLICE)/pnr/$(SLICE).lib
+export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lib
 export SYNTH_BLACKBOXES := $(SLICE)
 LEVEL_INPUTS := $(SLICE_ABSTRACT)
 endif
@@ -65,7 +67,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan power_grid scan_swap global_place place check yield picture abstract early ci equivalence model clean \
+.PHONY: synth floorplan power_grid scan_swap global_place place cts global_route route eco final handoff check yield picture abstract early ci equivalence model clean \
   slice-synth slice-place top-synth top-place
 
 # synthesis
@@ -100,6 +102,11 @@ $(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard fl
 $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
+$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl))
+$(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl))
+$(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,))
+$(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,$(wildcard flow/$(LEVEL)_eco.tcl)))
+$(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,))
 
 # the slice's abstract for the top, from its latest placement until routing exists
 $(STAMPS)/abstract: $(PNR)/5_place.odb FORCE
@@ -113,6 +120,10 @@ power_grid: $(PNR)/2_power_grid.odb
 scan_swap: $(PNR)/3_scan_swap.odb
 global_place: $(PNR)/4_global_place.odb
 place: $(PNR)/5_place.odb
+cts: $(PNR)/6_cts.odb
+global_route: $(PNR)/7_global_route.odb
+route: $(PNR)/8_route.odb
+eco: $(PNR)/9_eco.odb
 abstract: $(PNR)/$(LEVEL).lef $(PNR)/$(LEVEL).lib
 
 # own checks of the placed design: floorplan and scan targets, and the yield rules
@@ -126,11 +137,14 @@ yield: $(PLACED)
 	@grep -E '^(CLEAN|VIOLATED|NOT JUDGED)|yield rules:' $(LOGS)/yield_rules.log
 
 # one pixel for every 0.2 um of the slice and 0.25 um of the top
-PICTURE_RESOLUTION := $(if $(filter $(TOP),$(LEVEL)),0.25,0.2)
+PICTURE_RESOLUTION := 0.25
 
+# the picture of the placed level, and a small copy of it for the records
+PICTURE_SHRINK := $(if $(filter $(TOP),$(LEVEL)),4,2)
 picture: $(PNR)/5_place.odb
 	PICTURE_DEF=$(PNR)/5_place.def PICTURE_PNG=$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/$(LEVEL)_placed.png $(BUILD)/$(LEVEL)_placed_small.png $(PICTURE_SHRINK)
 
 # sign-off's early checks (constraints and taps) on the globally placed DEF
 early: $(PNR)/4_global_place.odb
@@ -139,11 +153,11 @@ early: $(PNR)/4_global_place.odb
 # CI: the slice from RTL through global placement, with its gates and the floorplan and scan check
 ci:
 	$(MAKE) LEVEL=$(SLICE) global_place
-	$(MAKE) LEVEL=$(SLICE) check PLACED=build/$(SLICE)/pnr/4_global_place.odb
+	$(MAKE) LEVEL=$(SLICE) check PLACED=$(BUILD_ROOT)/$(SLICE)/pnr/4_global_place.odb
 
 # the last netlist of the CI flow proved equal to the RTL
-equivalence: build/$(SLICE)/pnr/4_global_place.def
-	$(EQUIVALENCE) build/$(SLICE)/pnr/4_global_place.def
+equivalence: $(BUILD_ROOT)/$(SLICE)/pnr/4_global_place.def
+	$(EQUIVALENCE) $(BUILD_ROOT)/$(SLICE)/pnr/4_global_place.def
 
 slice-synth:
 	$(MAKE) LEVEL=$(SLICE) synth

@@ -86,8 +86,23 @@ Rules on this interface:
   no longer matches, so it is not granted twice.
 - A slice reloads its R and B candidate registers every cycle from its ready lines whose number is at most
   two ahead of its local copy of the next-return number: distance 0 first, then 1, then 2, rotating among
-  equals. An ungranted candidate is therefore replaced in the next cycle, so two slices cannot block each
-  other with candidates that are not next.
+  equals. The choice leaves out the tag shown in the last cycle, so that the grant pin is not in front of
+  it; a last pick brings that tag back only if its grant is low and it is strictly nearer than the choice.
+  An ungranted candidate is therefore replaced whenever another is as near, so two slices cannot block each
+  other with candidates that are not next. A granted R may show once more in the next cycle, and the
+  arbiter's rule against two R grants running to one slice is what keeps it from being granted twice,
+  which matters for an atomic's unordered R.
+- Each tag keeps its number and a two-bit distance (0, 1, 2 or further) from the local copy, computed once
+  when its response arrives and moved by the advance broadcasts of its ID and direction; a further tag
+  becomes distance 2 when its number equals the copy plus 3. A merged write's B grant adds one to its
+  number and its distance. This replaces a compare of 128 tags against 32 copies every cycle.
+- A tag freed by a read's second ROB read can be taken in the next cycle; a tag freed by a B grant one
+  cycle later, because that free is registered ahead of the lowest-free choice.
+- Steering numbers a request and counts it live when it leaves the AXI input register (edge 2). The
+  register holds two requests of each channel, so up to two requests wait there unnumbered at the live
+  limit.
+- Error answers queue beside the return arbiter, two per direction, and steering holds credits for them
+  as it does for the slices' queues.
 - An atomic that returns data shows its B candidate only after its R has been granted. Its B grant is then
   the end of its life, which the fence tracker counts.
 - A merged write returns its B responses one at a time with consecutive numbers; its tag is freed at the
@@ -158,3 +173,60 @@ Clocks and resets
 assertion, and ``rst_n`` also into ``cfg_clk`` for the register port. Logic behind them uses synchronous
 reset, because ASAP7 has no scan flop with an asynchronous reset. The ``clk`` reset leaves the
 synchronizer and passes a pipeline of registers to the slices, which register it once more at their pin.
+
+Size
+----
+
+The requirements estimate 26,000 cells per slice and 16,000 for the top's own logic. The first
+synthesis of the full RTL gave far more, with clock gates inferred from register enables:
+
+=========  ============  ==========  ==============  ================================================
+Level      Cells         Registers   Estimate        Largest units
+=========  ============  ==========  ==============  ================================================
+Slice      55,509        15,197      26,000          return state, write queue, egress, combine buffer
+Top        40,057        15,782      16,000          write fence tracker, distributor, R queue
+=========  ============  ==========  ==============  ================================================
+
+(Synthesis at the SS corner, LVT and SLVT, ``COMBINE_ENTRIES`` = 4.) Most of the slice's excess is the
+return state: per-tag numbers and distances and two 128-way candidate choices every cycle. Most of the
+top's is buffering that the specification sets: the eight-word receive buffer, the four-line write
+parking queue and the R skid lines, all 512 bits wide. Without clock gating both counts were about
+16,000 higher, because every enabled register then needs a hold multiplexer.
+
+``COMBINE_ENTRIES`` moves the slice by about 1,100 cells per entry. It is set to 2, the end of its
+accepted range nearest the estimate, since peak throughput does not depend on it. The corrected planned
+sizes are about 54,000 cells per slice and 40,000 for the top, about 472,000 in all.
+
+Floorplan
+---------
+
+The slice outline follows from its cells at the 52% start utilization. Synthesis gives 9,023 um2 of
+standard cells; the scan swap adds 15,197 x (0.3645 - 0.2916) = 1,108 um2; the six macros take
+4 x 16.72 x 42.00 + 2 x 8.36 x 33.60 = 3,371 um2. At 52% that needs about 26,000 um2 of core. The
+padding rule (one site on each side of every flop and every cell with five or more signal pins) covers
+about 43,000 cells, 2 x 0.01458 um2 each, about 1,260 um2 or five more points of the core, which the
+placed utilization carries.
+
+The die is eight slices in a row between a north and a south strip, with a west and an east strip.
+Its width is 8W + 7 channels + 2 side strips and its height H + 90 um. Setting that to 2:1 with
+W x H near 25,300 um2 gives W = 83.7 um and H = 304 um. On the site grid the slice is 1,550 sites by
+1,126 rows, 83.7 x 304.02 um, with a core of 83.268 x 303.48 um (25,270 um2). The die is then
+788.4 x 394.2 um, 2.0 to 1: slices at x = 31.248 + 91.728 i um (channels of 8.03 um), y = 45.12 um,
+strips of 45 um north and south and 31 um west and east.
+
+Inside a slice the ROB macros stand in two columns flush with the west edge (mirrored) and the east edge,
+from 24 um above the south edge up to 108 um, with their pins facing the middle. The two ORT macros
+sit on top of the ROB columns (108 to 142 um), also flush. A 24 um band below the ROB holds the
+response and R registers, and the request side takes the north 162 um. Macro origins lie on the M4
+pitch so that their pins are on tracks, and each has a 2 um halo without rows.
+
+Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
+controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to
+47%), candidates, grants and advances (47 to 53%), responses (53 to 100%).
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, which are its supply
+pins; the macros join M5 from their M4 pins. The top carries M8 and M9 straps 1.6 um wide about every
+21.5 um. The 3% static drop is shared as 0.5% in a slice and 2.5% at the top.

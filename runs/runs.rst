@@ -1,0 +1,77 @@
+Runs
+====
+
+Every placement and routing run that decided something, newest last. Timing is at the slow corner with
+the flow SDC of the level and ideal clocks unless the stage has a clock tree. Area is the placed
+standard-cell area; utilization counts cells, taps and macros over the core. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2) / utilization
+     - Record
+   * - P1
+     - slice
+     - e2c6cdb
+     - detailed placement
+     - -349
+     - -40.3
+     - -8
+     - --
+     - --
+     - 56.0%
+     - :doc:`p1_first_placement`
+   * - P2
+     - top
+     - e2c6cdb
+     - detailed placement
+     - -1,564
+     - -1,440
+     - --
+     - --
+     - --
+     - 69.7% (slices included)
+     - :doc:`p1_first_placement`
+   * - P3
+     - slice
+     - 7b82d8b + clock gates
+     - detailed placement
+     - -361
+     - -42.1
+     - --
+     - --
+     - --
+     - 49.1%
+     - :doc:`p3_slice_timing`
+   * - P4
+     - slice
+     - cbb16b2
+     - detailed placement
+     - +16.3
+     - 0
+     - -8.3
+     - --
+     - --
+     - 12,520 / 49.7%
+     - :doc:`p3_slice_timing`
+   * - P5
+     - top
+     - d313f5e
+     - detailed placement
+     - -557
+     - -337
+     - --
+     - --
+     - --
+     - 69.5% (slices included)
+     - :doc:`p5_top_regions`

@@ -1,0 +1,67 @@
+# Raspberry-RMU
+
+Raspberry-RMU is the requester memory-operation unit of a socket-link port in a multi-socket AI
+training accelerator. It takes single-beat AXI5 reads, writes and atomics from the compute fabric,
+merges partial writes to a line, sends each request as a 640-bit word on the socket link with a tag,
+and returns the link's responses as AXI read data and write responses in same-ID order, at one line per
+cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
+partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
+
+![The top placed: eight slices between the north and south strips (run P5)](runs/rmu_placed.png)
+
+The design is **not signed off**. Both levels reach detailed placement; the slice meets 1.0 GHz there
+and the top does not yet. Clock tree, routing and the sign-off runs are the next work.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock | 1.0 GHz, SS corner | slice WNS +16.3 ps at placement; top WNS -557 ps | P4 cbb16b2; P5 d313f5e |
+| Link request words | 98 per 100 cycles or more | 99.3 | bench `workload`, 09a3893 |
+| AXI R beats and B responses | 98 per 100 cycles or more | 99.9 | bench `workload`, 09a3893 |
+| Tags outstanding | 1,000 or more | 1,017 | bench `workload`, 09a3893 |
+| One ID alone | same rates | 99.0 and 98.9, 1,024 tags | bench `single_id`, 09a3893 |
+| Read or full write to link | 8 cycles or fewer | 7 | bench `latency`, 09a3893 |
+| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, 09a3893 |
+| Freed tag reissued | next cycle | on the link 2 cycles after the freeing R beat | bench `latency`, 09a3893 |
+| Cells | about 26,000 per slice, 16,000 top | 54,091 per slice, 40,693 top (synthesis) | P4, P5 |
+| Slice start utilization | 52% | 49.5% | P4 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um | P5 |
+| SLVT share | 35% of cells or less | slice 16.0%, top 28.7% | P1, P2 |
+| Clock skew and insertion | 100 ps, 595 ps | not yet measured (no clock tree) | |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | not yet run | |
+| Yield rules | zero violations on every routed database | padding clean at placement; routed rules not yet judged | P4, P5 |
+
+The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
+the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
+typical-only.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file; `rtl/models/` the SRAM simulation models |
+| `tb/` | self-checking testbench with its reference model and link model; `tb/pending` its open rows |
+| `model/` | Murphi models of the messages and of the slice return pipeline (`make model`) |
+| `constraints/` | SDC of each level for the `func` and `shift` modes and for the layout flow |
+| `flow/` | layout scripts, one per stage, in OpenROAD's commands |
+| `scripts/` | the floorplan and scan check, the yield-rule report, picture shrinking |
+| `signoff/` | sign-off configurations; `*.limits.toml` hold the specification's limits |
+| `doc/` | the plan, the interface specification, the design review, the models |
+| `runs/` | the run table, a record of each deciding run, layout pictures |
+| `tools/` | which tool runs each step, and everything that names one (see `tools/README.rst`) |
+
+## Building and testing
+
+The project needs the ASAP7 kit and OpenROAD's flow platform files ($FLOW_HOME), the synthesis,
+layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, Yosys and OpenROAD,
+and the machine's `signoff` command, which is the project's sign-off. `make model` also needs Debian's
+`rumur`.
+
+    bash .ci/run                       # the test command: what CI runs on every landing
+    make LEVEL=rmu_slice place         # the slice through detailed placement
+    make LEVEL=rmu place               # the top, against the slice's abstract
+    make model                         # both Murphi models, outside CI
+    signoff run signoff/rmu_slice.toml # sign-off of the slice
+
+`build/` holds every output and is not committed; it may be a link to a larger disk.
