@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice before the RTL, by reading it against the requirements and working concrete
 cases through it. Each row is a case that broke the plan as it then stood, the fix now in the plan and the
 interface specification, and the bench run (``+test=NAME``) or flow run that covers it. R1 to R11 come
-from the first review, S1 to S5 from the second.
+from the first review, S1 to S5 from the second, and M1 to M3 from the protocol models, which were
+run after the RTL had been written. Moving the grant registers into the strip arbiters, after synthesis
+showed that the one-cycle round trip could not fit, changed the architecture; the return-pipeline model
+was rerun on the registered grants and covers that change.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +117,26 @@ from the first review, S1 to S5 from the second.
      - Each side may leave reset up to 16 cycles after the other and waits 32 cycles before its first
        credit pulse.
      - ``reset_traffic``
+   * - M1
+     - A manager holds ``axi_bready`` low until it has an R, with an AtomicLoad outstanding. The atomic
+       travels as a write, finds the slice's last tag kept for reads while the other tag holds a write
+       whose B cannot be granted, and neither completes.
+     - serious
+     - Open. The interface specification now forbids a manager from making one channel wait for the
+       other while an atomic that returns data is outstanding. The fix in the design, an atomic queue
+       and reserve of its own with the atomic's B moved to a register beside the return arbiter, is
+       modelled but not built.
+     - Message model (earlier revision); bench case in ``backpressure``
+   * - M2
+     - The same manager, with the AtomicLoad waiting behind a plain write at the head of the slice's
+       write queue, which waits for a tag.
+     - serious
+     - Open, as M1.
+     - Message model (earlier revision); bench case in ``backpressure``
+   * - M3
+     - A manager that takes no R while any write is outstanding, with a read and an AtomicLoad holding
+       a slice's tags: a write waits for ever.
+     - serious
+     - Excluded by the interface specification's rule for atomics that return data; the model run
+       ``messages_strict_atomic`` keeps showing it.
+     - Message model ``messages_strict_atomic``

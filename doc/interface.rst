@@ -172,6 +172,11 @@ and completed, and while B is held, reads are, because each slice keeps one tag 
 entry for each direction. A manager may therefore hold ``axi_rready`` low until it sees a B, or the
 reverse. Answers wait inside the block until taken, and no data is dropped.
 
+An atomic that returns data needs both channels: its B is returned after its R. While one is
+outstanding, the manager must take R beats without waiting for a B, and B responses without waiting
+for an R. The protocol model shows that with an atomic that returns data in a slice, a manager that
+makes one channel wait for the other can hold the slice's last tags so that neither completes.
+
 Link channels
 -------------
 
