@@ -29,3 +29,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1 | tail -1)
 
 # equivalence of a placed or routed netlist with the RTL
 EQUIVALENCE = tools/eqcheck/run.sh
+
+# four-state check of the control outputs after reset
+XCHECK = tools/xcheck.sh
