@@ -67,7 +67,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan power_grid scan_swap global_place place cts global_route route eco final handoff check yield picture abstract early ci equivalence model clean \
+.PHONY: synth floorplan power_grid scan_swap global_place place cts global_route route eco final handoff check yield picture abstract early ci equivalence model xcheck xcheck-fault clean \
   slice-synth slice-place top-synth top-place
 
 # synthesis
@@ -102,11 +102,11 @@ $(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard fl
 $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
-$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl))
-$(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl))
-$(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,))
-$(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,$(wildcard flow/$(LEVEL)_eco.tcl)))
-$(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,))
+$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl))
+$(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl flow/reports.tcl))
+$(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,flow/reports.tcl))
+$(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,flow/reports.tcl $(wildcard flow/$(LEVEL)_eco.tcl)))
+$(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,flow/reports.tcl))
 
 # the slice's abstract for the top, from its latest placement until routing exists
 $(STAMPS)/abstract: $(PNR)/5_place.odb FORCE
@@ -170,6 +170,14 @@ top-place:
 
 model:
 	$(MAKE) -C model model
+
+# four-state run: no control output unknown after reset; and the same on a planted fault, which must fail
+xcheck:
+	$(XCHECK)
+xcheck-fault:
+	@if $(XCHECK) tests/cases/xcheck_lost_reset.patch; then echo "xcheck passed a planted fault"; exit 1; fi
+	@grep -q "XCHECK FAIL" build/xcheck/xcheck.log || { echo "xcheck failed, but not on the planted fault"; exit 1; }
+	@echo "xcheck-fault: the planted fault was found"
 
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(STAMPS) $(LOGS)
