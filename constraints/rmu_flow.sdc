@@ -62,12 +62,16 @@ set_output_delay {*}$cfg_outside -max 4000 $reg_outputs
 set_output_delay {*}$cfg_outside -min 0 $reg_outputs
 
 # test controls
-# scan_en and test_mode are timed at the functional clock rather than held, so that the scan_en tree
-# is built and the shift paths get hold repair. The tester holds both around every capture, so they
-# have the whole cycle inside.
+# scan_en and test_mode are timed from clk rather than held, so that the scan_en tree is built and the
+# shift paths get hold repair. Neither changes in functional operation, where sign-off holds both at 0.
+# The tester changes them only while both clocks run at the 10 ns shift period, so a change has ten clk
+# periods to reach every register and slice. Their setup checks therefore move to the tenth edge, and
+# their hold checks stay at the launch edge, as without the exception.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -max 0 $test_controls
 set_input_delay {*}$clk_outside -min 0 $test_controls
+set_multicycle_path -setup 10 -from $test_controls
+set_multicycle_path -hold 9 -from $test_controls
 
 # scan ports
 # Chains 0 to 34 hold clk registers and chain 35 the cfg_clk registers. Nothing uses these ports in

@@ -56,6 +56,14 @@ set unit_regions [list \
   answer {u_read_output u_write_output} \
     [list [list $core_x0 $south_y1 $west_x1 $die_middle_y] [list $core_x0 $core_y0 $answer_x1 $south_y1]]]
 
+# Parts of a unit that stand apart from it, by the names of their registers. The middle register of the
+# link word bus sits with the egress arbiter at the middle of the north strip, halfway between the outer
+# slices and the link request register. The distributor's status registers sit with the return arbiter
+# at the middle of the south strip, halfway between the receive buffer and the register block.
+set part_regions [list \
+  {^\\?u_link_request[.]middle_} egress \
+  {^\\?u_distributor[.]status_} return]
+
 set unit_of [dict create]
 set group_of [dict create]
 foreach {region units boxes} $unit_regions {
@@ -148,14 +156,74 @@ proc neighbour_region {inst} {
   return [expr {$loads ne {} ? [lindex $loads 0] : "broadcast"}]
 }
 
+proc part_region {name} {
+  foreach {pattern region} $::part_regions {
+    if {[regexp $pattern $name]} {
+      return $region
+    }
+  }
+  return {}
+}
+
+# A register's output inverter goes with it: the scan flops have only QN, so every register of a part
+# drives one, which would otherwise stay in the unit's region.
+set part_followers [dict create]
+foreach inst [$block getInsts] {
+  set region [part_region [$inst getName]]
+  if {$region eq {} || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set follower [$load getInst]
+      set inputs 0
+      foreach pin [$follower getITerms] {
+        if {[$pin isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs == 1 && ![[$follower getMaster] isSequential] && ![[$follower getMaster] isBlock]} {
+        dict set part_followers $follower $region
+      }
+    }
+  }
+}
+
+# A clock gate goes with the registers that it clocks, named by the first of them
+proc clocked_name {inst} {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getInst] ne $inst} {
+          return [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  return [$inst getName]
+}
+
 set region_cells [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master_name]} {
     continue
   }
-  set unit [unit_of_name [$inst getName]]
-  if {[dict exists $bus_region $inst]} {
+  set name [$inst getName]
+  if {[string match ICG* $master_name]} {
+    set name [clocked_name $inst]
+  }
+  set unit [unit_of_name $name]
+  set part [part_region $name]
+  if {$part ne {}} {
+    set region $part
+  } elseif {[dict exists $part_followers $inst]} {
+    set region [dict get $part_followers $inst]
+  } elseif {[dict exists $bus_region $inst]} {
     set region [dict get $bus_region $inst]
   } elseif {$unit ne "top"} {
     if {![dict exists $unit_of $unit]} {

@@ -93,7 +93,8 @@ module rmu
   logic cfg_reset_n;
   logic core_reset_cfg_n;
   logic ports_open;
-  logic credit_start;
+  logic ports_opening;
+  logic credit_starting;
 
   rmu_reset_control u_reset (
     .clk              (clk),
@@ -107,7 +108,8 @@ module rmu
     .cfg_reset_n      (cfg_reset_n),
     .core_reset_cfg_n (core_reset_cfg_n),
     .ports_open       (ports_open),
-    .credit_start     (credit_start)
+    .ports_opening    (ports_opening),
+    .credit_starting  (credit_starting)
   );
 
   // ingress
@@ -192,7 +194,6 @@ module rmu
   logic                           req_compare_upper;
   logic [DATA_WIDTH-1:0]          req_data;
   logic [STRB_WIDTH-1:0]          req_mask;
-  logic [7:0]                     req_length;
 
   rmu_fence_tracker #(.PAYLOAD_WIDTH(READ_PAYLOAD_WIDTH)) u_read_fence (
     .clk               (clk),
@@ -249,6 +250,9 @@ module rmu
 
   logic error_read_answered;
   logic error_write_answered;
+  logic [ID_WIDTH-1:0]  error_push_id;
+  logic [SEQ_WIDTH-1:0] error_push_seq;
+  logic [7:0]           error_push_length;
 
   rmu_steering #(.ERROR_DEPTH(ERROR_DEPTH)) u_steering (
     .clk                (clk),
@@ -280,10 +284,12 @@ module rmu
     .req_compare_upper  (req_compare_upper),
     .req_data           (req_data),
     .req_mask           (req_mask),
-    .req_length         (req_length),
     .req_fenced         (issue_fenced),
     .error_read_push    (error_read_push),
     .error_write_push   (error_write_push),
+    .error_id           (error_push_id),
+    .error_seq          (error_push_seq),
+    .error_length       (error_push_length),
     .issue_read         (issue_read),
     .issue_write        (issue_write)
   );
@@ -307,9 +313,9 @@ module rmu
     .rst_n                 (core_reset_n),
     .read_push             (error_read_push),
     .write_push            (error_write_push),
-    .push_id               (req_id),
-    .push_seq              (req_seq),
-    .push_length           (req_length),
+    .push_id               (error_push_id),
+    .push_seq              (error_push_seq),
+    .push_length           (error_push_length),
     .read_candidate_valid  (error_read_valid),
     .read_candidate_id     (error_read_id),
     .read_candidate_seq    (error_read_seq),
@@ -365,20 +371,20 @@ module rmu
   logic                  response_received;
 
   rmu_response_distributor u_distributor (
-    .clk          (clk),
-    .rst_n        (port_reset_n),
-    .ports_open   (ports_open),
-    .credit_start (credit_start),
-    .lrsp_valid   (lrsp_valid),
-    .lrsp_data    (lrsp_data),
-    .lrsp_credit  (lrsp_credit),
-    .rsp_valid    (rsp_valid),
-    .rsp_tag      (rsp_tag),
-    .rsp_status   (rsp_status),
-    .rsp_data     (rsp_data),
-    .rsp_credit   (rsp_credit),
-    .buffered     (responses_buffered),
-    .received     (response_received)
+    .clk             (clk),
+    .rst_n           (port_reset_n),
+    .ports_opening   (ports_opening),
+    .credit_starting (credit_starting),
+    .lrsp_valid      (lrsp_valid),
+    .lrsp_data       (lrsp_data),
+    .lrsp_credit     (lrsp_credit),
+    .rsp_valid       (rsp_valid),
+    .rsp_tag         (rsp_tag),
+    .rsp_status      (rsp_status),
+    .rsp_data        (rsp_data),
+    .rsp_credit      (rsp_credit),
+    .status_buffered (responses_buffered),
+    .status_received (response_received)
   );
 
   // south strip: return arbiter

@@ -56,6 +56,13 @@ module rmu_error_responder
   assign read_candidate_last = beat_count == read_length[read_head];
   assign read_pop = read_grant && read_candidate_last;
 
+  // counts after this cycle for both outcomes, since the grants come late
+  logic [1:0] read_count_kept;
+  logic [1:0] read_count_popped;
+
+  assign read_count_kept = read_count + 2'(read_push);
+  assign read_count_popped = read_count - 2'(!read_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count <= '0;
@@ -63,7 +70,7 @@ module rmu_error_responder
       read_tail <= 1'b0;
       beat_count <= '0;
     end else begin
-      read_count <= read_count + 2'(read_push) - 2'(read_pop);
+      read_count <= read_pop ? read_count_popped : read_count_kept;
       if (read_push) begin
         read_tail <= !read_tail;
       end
@@ -95,13 +102,19 @@ module rmu_error_responder
   assign write_candidate_id = write_id[write_head];
   assign write_candidate_seq = write_seq[write_head];
 
+  logic [1:0] write_count_kept;
+  logic [1:0] write_count_popped;
+
+  assign write_count_kept = write_count + 2'(write_push);
+  assign write_count_popped = write_count - 2'(!write_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_count <= '0;
       write_head <= 1'b0;
       write_tail <= 1'b0;
     end else begin
-      write_count <= write_count + 2'(write_push) - 2'(write_grant);
+      write_count <= write_grant ? write_count_popped : write_count_kept;
       if (write_push) begin
         write_tail <= !write_tail;
       end

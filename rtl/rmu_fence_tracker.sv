@@ -2,8 +2,9 @@
 // The request at the AXI input goes to steering when its ID has no fence in the
 // way and is under the live limit, or else into the parking queue, which holds
 // the waiting requests of one ID in order. Counts rise with the request in the
-// steering register and fall with the return arbiter's advances. The per-ID flags
-// are registered, so the request now in the steering register is forwarded.
+// steering register and fall with the return arbiter's advances, which are
+// registered here first. The per-ID flags are registered, so the request now in
+// the steering register is forwarded.
 module rmu_fence_tracker
   import rmu_pkg::*;
 #(
@@ -42,6 +43,25 @@ module rmu_fence_tracker
 
   localparam int PARK_DEPTH = 4;
 
+  // The advance comes from the return arbiter at the middle of the south strip,
+  // a whole cycle of wire away, so a count falls one cycle after the grant. A
+  // request then stays live for one cycle more, which only delays a fence or the
+  // live limit.
+  logic                advance_seen;
+  logic [ID_WIDTH-1:0] advance_seen_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_seen <= 1'b0;
+    end else begin
+      advance_seen <= advance_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advance_seen_id <= advance_id;
+  end
+
   logic [LIVE_WIDTH-1:0] live_count [ID_COUNT];
   logic [SEQ_WIDTH-1:0]  next_seq [ID_COUNT];
   logic [ID_COUNT-1:0]   live_zero;
@@ -62,7 +82,7 @@ module rmu_fence_tracker
     logic                  almost_next;
 
     assign increment = issue_valid && issue_id == ID_WIDTH'(i);
-    assign decrement = advance_valid && advance_id == ID_WIDTH'(i);
+    assign decrement = advance_seen && advance_seen_id == ID_WIDTH'(i);
 
     always_comb begin
       count_next = live_count[i];
@@ -111,7 +131,7 @@ module rmu_fence_tracker
       live_total <= '0;
     end else begin
       total_up <= issue_valid;
-      total_down <= advance_valid;
+      total_down <= advance_seen;
       live_total <= live_total + 16'(total_up) - 16'(total_down);
     end
   end

@@ -11,7 +11,8 @@ module rmu_reset_control (
   output logic cfg_reset_n,
   output logic core_reset_cfg_n,
   output logic ports_open,
-  output logic credit_start
+  output logic ports_opening,
+  output logic credit_starting
 );
 
   // The port registers take the synchronizer's output, so that the ports close
@@ -50,23 +51,30 @@ module rmu_reset_control (
   // start-up timer
   // The ports take nothing in the first 8 cycles after rst_n rises (the AXI
   // ready outputs rise after edge 9), and the first response credit is high
-  // after edge 38, inside the specification's window of 32 to 48.
+  // after edge 38, inside the specification's window of 32 to 48. The response
+  // distributor sits across the die, so it takes ports_opening and
+  // credit_starting a cycle early and registers them once more under the same
+  // reset.
   logic [5:0] startup;
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       startup <= '0;
       ports_open <= 1'b0;
-      credit_start <= 1'b0;
+      ports_opening <= 1'b0;
+      credit_starting <= 1'b0;
     end else begin
-      if (!credit_start) begin
+      if (!credit_starting) begin
         startup <= startup + 1'b1;
       end
       if (startup == OPEN_AT) begin
         ports_open <= 1'b1;
       end
-      if (startup == CREDIT_AT) begin
-        credit_start <= 1'b1;
+      if (startup == OPEN_AT - 1'b1) begin
+        ports_opening <= 1'b1;
+      end
+      if (startup == CREDIT_AT - 1'b1) begin
+        credit_starting <= 1'b1;
       end
     end
   end

@@ -9,8 +9,8 @@ module rmu_response_distributor
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       ports_open,
-  input  logic                       credit_start,
+  input  logic                       ports_opening,
+  input  logic                       credit_starting,
 
   // link response channel
   input  logic                       lrsp_valid,
@@ -24,9 +24,9 @@ module rmu_response_distributor
   output logic [DATA_WIDTH-1:0]      rsp_data,
   input  logic [SLICES-1:0]          rsp_credit,
 
-  // status
-  output logic [3:0]                 buffered,
-  output logic                       received
+  // status for the register block
+  output logic [3:0]                 status_buffered,
+  output logic                       status_received
 );
 
   localparam int SLOTS = RSP_BUFFER_DEPTH;
@@ -45,6 +45,21 @@ module rmu_response_distributor
   logic [SLOTS-1:0]       free_slot;
   logic [SLICE_WIDTH-1:0] arrive_slice;
   logic [1:0]             arrive_status;
+
+  // The reset controller sits at the far corner of the die, so its start-up
+  // flags come a cycle early and are registered here.
+  logic ports_open;
+  logic credit_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ports_open <= 1'b0;
+      credit_start <= 1'b0;
+    end else begin
+      ports_open <= ports_opening;
+      credit_start <= credit_starting;
+    end
+  end
 
   assign arrive = lrsp_valid && ports_open;
   assign free_slot = ~slot_valid & (slot_valid + 1'b1);
@@ -147,6 +162,20 @@ module rmu_response_distributor
   end
 
   // broadcast
+  // The choice drives 512 data multiplexers at the start of a path that crosses
+  // the die, so each quarter of the data lanes has its own copy of it. The
+  // slices read the data only with rsp_valid, so the copies need no reset.
+  localparam int LANE_GROUPS = 4;
+  localparam int LANE_WIDTH = DATA_WIDTH / LANE_GROUPS;
+
+  logic [SLOTS-1:0] send_lanes [LANE_GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < LANE_GROUPS; g++) begin
+      send_lanes[g] <= send_next;
+    end
+  end
+
   always_comb begin
     rsp_tag = '0;
     rsp_status = '0;
@@ -154,7 +183,10 @@ module rmu_response_distributor
     for (int k = 0; k < SLOTS; k++) begin
       rsp_tag = rsp_tag | (send[k] ? slot_tag[k] : '0);
       rsp_status = rsp_status | (send[k] ? slot_status[k] : '0);
-      rsp_data = rsp_data | (send[k] ? slot_data[k] : '0);
+      for (int g = 0; g < LANE_GROUPS; g++) begin
+        rsp_data[g*LANE_WIDTH +: LANE_WIDTH] = rsp_data[g*LANE_WIDTH +: LANE_WIDTH]
+                                             | (send_lanes[g][k] ? slot_data[k][g*LANE_WIDTH +: LANE_WIDTH] : '0);
+      end
     end
   end
 
@@ -168,16 +200,20 @@ module rmu_response_distributor
     if (!rst_n) begin
       credit_owed <= 4'(SLOTS);
       lrsp_credit <= 1'b0;
-      received <= 1'b0;
     end else begin
       credit_owed <= credit_owed - 4'(give_credit) + 4'(send != '0);
       lrsp_credit <= give_credit;
-      received <= arrive;
     end
   end
 
-  // the count is registered here, because the register block reads it from across the die
+  // status
+  // The register block reads the buffered count and the arrivals from the far
+  // corner of the die, so both pass two registers on the way: one here, and
+  // the status registers, which the floorplan places at the middle of the
+  // south strip.
   logic [3:0] buffered_count;
+  logic [3:0] buffered;
+  logic       received;
 
   always_comb begin
     buffered_count = '0;
@@ -188,6 +224,17 @@ module rmu_response_distributor
 
   always_ff @(posedge clk) begin
     buffered <= buffered_count;
+    status_buffered <= buffered;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      received <= 1'b0;
+      status_received <= 1'b0;
+    end else begin
+      received <= arrive;
+      status_received <= received;
+    end
   end
 
 endmodule

@@ -2,8 +2,8 @@
 // and grants one R line and one B response a cycle to a candidate that carries
 // that number. The grants are registered here, in the strip, and each slice acts
 // on them without a pin register of its own. Each grant is also registered as an
-// advance, which is broadcast, forwarded into the next compare, and written into
-// the table a cycle later.
+// advance, which is broadcast, forwarded into the next compare, and steps the
+// table a cycle later.
 module rmu_return_arbiter
   import rmu_pkg::*;
 #(
@@ -59,13 +59,6 @@ module rmu_return_arbiter
 
   logic [SEQ_WIDTH-1:0] next_read [ID_COUNT];
   logic [SEQ_WIDTH-1:0] next_write [ID_COUNT];
-  logic [SEQ_WIDTH-1:0] advance_read_seq;
-  logic [SEQ_WIDTH-1:0] advance_write_seq;
-  logic [SEQ_WIDTH-1:0] advance_read_next;
-  logic [SEQ_WIDTH-1:0] advance_write_next;
-
-  assign advance_read_next = advance_read_seq + 1'b1;
-  assign advance_write_next = advance_write_seq + 1'b1;
 
   // all sources in one list, the error responder last
   logic [ID_WIDTH-1:0]  read_id [SOURCES];
@@ -91,21 +84,33 @@ module rmu_return_arbiter
   // number compare
   // A slice candidate carries a number from one behind the exact next number
   // (a candidate granted in the previous cycle) to two ahead (the local copy
-  // lags by up to two advances), so its three low bits decide. This keeps
-  // the compare short on the round trip from the slices and back. The error
-  // responder's head can be any distance ahead and is compared in full.
-  localparam int NEAR_WIDTH = 3;
+  // lags by up to two advances). Those four distances differ in the two low
+  // bits, so these decide. The low bits of every ID, with the advance in flight
+  // added, come from registers alone, so a late candidate only selects them by
+  // its ID and compares. The error responder's head can be any distance ahead
+  // and is compared in full.
+  localparam int NEAR_WIDTH = 2;
+
+  logic [ID_COUNT-1:0]   read_stepping;
+  logic [ID_COUNT-1:0]   write_stepping;
+  logic [NEAR_WIDTH-1:0] read_near [ID_COUNT];
+  logic [NEAR_WIDTH-1:0] write_near [ID_COUNT];
+
+  for (genvar i = 0; i < ID_COUNT; i++) begin : g_near
+    assign read_stepping[i] = advance_read_valid && advance_read_id == ID_WIDTH'(i);
+    assign write_stepping[i] = advance_write_valid && advance_write_id == ID_WIDTH'(i);
+    assign read_near[i] = next_read[i][NEAR_WIDTH-1:0] + NEAR_WIDTH'(read_stepping[i]);
+    assign write_near[i] = next_write[i][NEAR_WIDTH-1:0] + NEAR_WIDTH'(write_stepping[i]);
+  end
 
   logic [SOURCES-1:0]   read_match;
   logic [SOURCES-1:0]   write_match;
-  logic [SEQ_WIDTH-1:0] read_expected [SOURCES];
-  logic [SEQ_WIDTH-1:0] write_expected [SOURCES];
+  logic [SEQ_WIDTH-1:0] read_expected [SLICES];
+  logic [SEQ_WIDTH-1:0] write_expected [SLICES];
 
-  for (genvar s = 0; s < SOURCES; s++) begin : g_expected
-    assign read_expected[s] = (advance_read_valid && advance_read_id == read_id[s]) ? advance_read_next
-                                                                                     : next_read[read_id[s]];
-    assign write_expected[s] = (advance_write_valid && advance_write_id == write_id[s]) ? advance_write_next
-                                                                                        : next_write[write_id[s]];
+  for (genvar s = 0; s < SLICES; s++) begin : g_expected
+    assign read_expected[s] = next_read[read_id[s]] + SEQ_WIDTH'(read_stepping[read_id[s]]);
+    assign write_expected[s] = next_write[write_id[s]] + SEQ_WIDTH'(write_stepping[write_id[s]]);
   end
 
   // The window checks wait for the first reset, because registers start from any state.
@@ -118,8 +123,8 @@ module rmu_return_arbiter
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_match
-    assign read_match[s] = read_seq[s][NEAR_WIDTH-1:0] == read_expected[s][NEAR_WIDTH-1:0];
-    assign write_match[s] = write_seq[s][NEAR_WIDTH-1:0] == write_expected[s][NEAR_WIDTH-1:0];
+    assign read_match[s] = read_seq[s][NEAR_WIDTH-1:0] == read_near[read_id[s]];
+    assign write_match[s] = write_seq[s][NEAR_WIDTH-1:0] == write_near[write_id[s]];
 
     read_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       rcand_valid[s] && !rcand_unordered[s] |-> SEQ_WIDTH'(read_seq[s] - read_expected[s] + 1'b1) <= 3);
@@ -127,8 +132,17 @@ module rmu_return_arbiter
       bcand_valid[s] |-> SEQ_WIDTH'(write_seq[s] - write_expected[s] + 1'b1) <= 3);
   end
 
-  assign read_match[ERROR] = read_seq[ERROR] == read_expected[ERROR];
-  assign write_match[ERROR] = write_seq[ERROR] == write_expected[ERROR];
+  // The head's number less one is formed beside the table lookup, so that no
+  // adder follows the lookup when an advance of its ID is in flight.
+  logic [SEQ_WIDTH-1:0] read_error_before;
+  logic [SEQ_WIDTH-1:0] write_error_before;
+
+  assign read_error_before = read_seq[ERROR] - 1'b1;
+  assign write_error_before = write_seq[ERROR] - 1'b1;
+  assign read_match[ERROR] = (read_stepping[read_id[ERROR]] ? read_error_before : read_seq[ERROR])
+                             == next_read[read_id[ERROR]];
+  assign write_match[ERROR] = (write_stepping[write_id[ERROR]] ? write_error_before : write_seq[ERROR])
+                              == next_write[write_id[ERROR]];
 
   // R grant
   // A slice's R is never granted two cycles running, because the slice has not
@@ -172,27 +186,42 @@ module rmu_return_arbiter
   assign error_write_grant = write_grant[ERROR];
 
   // granted fields
-  logic [ID_WIDTH-1:0]  read_granted_id;
-  logic [SEQ_WIDTH-1:0] read_granted_seq;
-  logic                 read_advances;
-  logic [ID_WIDTH-1:0]  write_granted_id;
-  logic [SEQ_WIDTH-1:0] write_granted_seq;
-  logic [1:0]           write_granted_resp;
+  // A granted number always equals the table's, so the advance carries the ID
+  // alone and the table steps by one.
+  logic [ID_WIDTH-1:0] read_granted_id;
+  logic                read_advances;
+  logic [ID_WIDTH-1:0] write_granted_id;
+  logic [1:0]          write_granted_resp;
 
   always_comb begin
     read_granted_id = '0;
-    read_granted_seq = '0;
     write_granted_id = '0;
-    write_granted_seq = '0;
     write_granted_resp = '0;
     for (int s = 0; s < SOURCES; s++) begin
       read_granted_id = read_granted_id | (read_grant[s] ? read_id[s] : '0);
-      read_granted_seq = read_granted_seq | (read_grant[s] ? read_seq[s] : '0);
       write_granted_id = write_granted_id | (write_grant[s] ? write_id[s] : '0);
-      write_granted_seq = write_granted_seq | (write_grant[s] ? write_seq[s] : '0);
       write_granted_resp = write_granted_resp | (write_grant[s] ? write_resp[s] : '0);
     end
   end
+
+  // A grant is given whenever a source requests and the output queue has room,
+  // so the room counts take that from the requests, ahead of the pick.
+  logic read_granting;
+  logic write_granting;
+
+  assign read_granting = read_request != '0 && read_room != 3'd0;
+  assign write_granting = write_request != '0 && write_room != 2'd0;
+
+  // room after this cycle, formed for both outcomes ahead of the grant
+  logic [2:0] read_room_kept;
+  logic [2:0] read_room_granted;
+  logic [1:0] write_room_kept;
+  logic [1:0] write_room_granted;
+
+  assign read_room_kept = read_room + 3'(read_dequeue);
+  assign read_room_granted = read_room - 3'(!read_dequeue);
+  assign write_room_kept = write_room + 2'(write_dequeue);
+  assign write_room_granted = write_room - 2'(!write_dequeue);
 
   // an atomic's R does not advance the read number, nor does an error beat before the last
   assign read_advances = (read_grant[SLICES-1:0] & ~rcand_unordered) != '0 || (read_grant[ERROR] && error_read_last);
@@ -212,21 +241,19 @@ module rmu_return_arbiter
       rcand_grant <= read_grant[SLICES-1:0];
       bcand_grant <= write_grant[SLICES-1:0];
       advance_read_valid <= read_advances;
-      advance_write_valid <= write_grant != '0;
-      response_valid <= write_grant != '0;
+      advance_write_valid <= write_granting;
+      response_valid <= write_granting;
       if (read_grant[ERROR]) begin
         burst_lock <= !error_read_last;
       end
-      read_room <= read_room - 3'(read_grant != '0) + 3'(read_dequeue);
-      write_room <= write_room - 2'(write_grant != '0) + 2'(write_dequeue);
+      read_room <= read_granting ? read_room_granted : read_room_kept;
+      write_room <= write_granting ? write_room_granted : write_room_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     advance_read_id <= read_granted_id;
-    advance_read_seq <= read_granted_seq;
     advance_write_id <= write_granted_id;
-    advance_write_seq <= write_granted_seq;
     response_id <= write_granted_id;
     response_resp <= write_granted_resp;
   end
@@ -237,11 +264,11 @@ module rmu_return_arbiter
         next_read[i] <= '0;
         next_write[i] <= '0;
       end else begin
-        if (advance_read_valid && advance_read_id == ID_WIDTH'(i)) begin
-          next_read[i] <= advance_read_next;
+        if (read_stepping[i]) begin
+          next_read[i] <= next_read[i] + 1'b1;
         end
-        if (advance_write_valid && advance_write_id == ID_WIDTH'(i)) begin
-          next_write[i] <= advance_write_next;
+        if (write_stepping[i]) begin
+          next_write[i] <= next_write[i] + 1'b1;
         end
       end
     end

@@ -19,9 +19,19 @@ module rmu_round_robin #(
   assign after_last = ~(last_grant | (last_grant - 1'b1));
 
   // lowest request above the last grant, else the lowest of all
+  // Each position checks all lower ones at once, which is shallower than a carry.
   assign upper = request & after_last;
-  assign pick_upper = upper & (~upper + 1'b1);
-  assign pick_any = request & (~request + 1'b1);
+
+  for (genvar k = 0; k < WIDTH; k++) begin : g_pick
+    if (k == 0) begin : g_first
+      assign pick_upper[k] = upper[k];
+      assign pick_any[k] = request[k];
+    end else begin : g_next
+      assign pick_upper[k] = upper[k] && upper[k-1:0] == '0;
+      assign pick_any[k] = request[k] && request[k-1:0] == '0;
+    end
+  end
+
   assign grant = !enable ? '0 : (upper != '0) ? pick_upper : pick_any;
 
   always_ff @(posedge clk) begin

@@ -46,10 +46,16 @@ module rmu_steering
   output logic                           req_compare_upper,
   output logic [DATA_WIDTH-1:0]          req_data,
   output logic [STRB_WIDTH-1:0]          req_mask,
-  output logic [7:0]                     req_length,
   output logic                           req_fenced,
+
+  // error responder register
   output logic                           error_read_push,
   output logic                           error_write_push,
+  output logic [ID_WIDTH-1:0]            error_id,
+  output logic [SEQ_WIDTH-1:0]           error_seq,
+  output logic [7:0]                     error_length,
+
+  // taken requests, for the fence trackers
   output logic                           issue_read,
   output logic                           issue_write
 );
@@ -195,7 +201,6 @@ module rmu_steering
       req_atomic <= '0;
       req_compare_upper <= 1'b0;
       req_mask <= read_mask;
-      req_length <= read_length;
       req_fenced <= read_fenced;
     end else if (write_take) begin
       req_kind <= write_kind;
@@ -206,8 +211,20 @@ module rmu_steering
       req_atomic <= write_atomic;
       req_compare_upper <= write_compare_upper;
       req_mask <= write_strobe;
-      req_length <= '0;
       req_fenced <= write_fenced;
+    end
+  end
+
+  // The error responder sits beside the return arbiter, across the die from
+  // the slices' request pins, so its fields have registers of their own.
+  always_ff @(posedge clk) begin
+    if (read_take && read_error) begin
+      error_id <= read_id;
+      error_seq <= read_seq;
+      error_length <= read_length;
+    end else if (write_take && write_error) begin
+      error_id <= write_id;
+      error_seq <= write_seq;
     end
   end
 
