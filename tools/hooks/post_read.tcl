@@ -4,3 +4,10 @@
 if {$::level eq "rmu_slice"} {
   set_opt_config -limit_ports 1
 }
+
+# The top has several times its cell area free, so repair may buy time on the wires across the die with
+# area, as the tool advises for a core with room
+if {$::level eq "rmu"} {
+  set_opt_config -area_per_period 10
+  set_effort high
+}
