@@ -98,6 +98,12 @@ Rules on this interface:
   number and its distance. This replaces a compare of 128 tags against 32 copies every cycle.
 - A tag freed by a read's second ROB read can be taken in the next cycle; a tag freed by a B grant one
   cycle later, because that free is registered ahead of the lowest-free choice.
+- The return arbiter compares the two low bits of a slice candidate's number with the next number of its
+  ID and direction. A candidate lies from one behind (a line granted in the previous cycle) to two ahead,
+  four values that differ in those bits; an assertion in the arbiter checks the window. The error
+  responder's candidate, which can be any distance ahead, is compared in full.
+- Live counts fall one cycle after the grant that ends a request, which delays a fence or the live limit
+  by one cycle and nothing else.
 - Steering numbers a request and counts it live when it leaves the AXI input register (edge 2). The
   register holds two requests of each channel, so up to two requests wait there unnumbered at the live
   limit.
@@ -122,7 +128,8 @@ Edge  Stage
 4     Tag allocated, ORT written, link header built, ``egr_request`` raised
 5     Egress grant registered in the north-strip arbiter
 6     Slice egress register, loaded by the grant pin without a slice register, drives the OR bus
-7     Link request register at the east edge, ``lreq_valid`` high
+7     Register at the middle of the north strip, after the OR of the eight slices
+8     Link request register at the east edge, ``lreq_valid`` high
 ====  ==============================================================================
 
 Read response, from the ``lrsp`` handshake edge (at most 10):
@@ -141,9 +148,11 @@ Edge  Stage
 10    AXI R register at the west edge, ``axi_rvalid`` high
 ====  ==============================================================================
 
-The request path has one spare cycle. The response path has none: the candidate choice over 128 tags
-could not follow the ORT read and the distance in one cycle, so it took the spare cycle, and the top
-must add no register to this path.
+Neither path has a spare cycle left. On the request path the OR of eight slices' words and the wire
+from the outer slices to the east edge could not fit in one cycle, so a register at the middle of the
+north strip took the spare cycle. On the response path the candidate choice over 128 tags could not
+follow the ORT read and the distance in one cycle, so it took the spare cycle there. Any further
+register on either path breaks the specification's latency.
 
 Memories
 --------

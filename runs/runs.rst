@@ -75,3 +75,25 @@ stage did not produce the figure.
      - --
      - 69.5% (slices included)
      - :doc:`p5_top_regions`
+   * - P6
+     - top
+     - d313f5e, slice abstract of cbb16b2
+     - detailed placement
+     - -447
+     - -176.7
+     - --
+     - --
+     - --
+     - 69.5% (slices included)
+     - :doc:`p7_top_timing`
+   * - P7
+     - top
+     - e06e59f
+     - detailed placement
+     - -32.1
+     - -0.22
+     - -8.3
+     - --
+     - --
+     - 69.9% (slices included)
+     - :doc:`p7_top_timing`

@@ -9,22 +9,23 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 
 ![The top placed: eight slices between the north and south strips (run P5)](runs/rmu_placed.png)
 
-The design is **not signed off**. Both levels reach detailed placement; the slice meets 1.0 GHz there
-and the top does not yet. Clock tree, routing and the sign-off runs are the next work.
+The design is **not signed off**. Both levels reach detailed placement, where the slice meets 1.0 GHz
+and the top misses it by 32 ps, within the margin set for placement. Clock tree, routing and the
+sign-off runs are the next work.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice WNS +16.3 ps at placement; top WNS -557 ps | P4 cbb16b2; P5 d313f5e |
-| Link request words | 98 per 100 cycles or more | 99.3 | bench `workload`, 09a3893 |
-| AXI R beats and B responses | 98 per 100 cycles or more | 99.9 | bench `workload`, 09a3893 |
-| Tags outstanding | 1,000 or more | 1,017 | bench `workload`, 09a3893 |
-| One ID alone | same rates | 99.0 and 98.9, 1,024 tags | bench `single_id`, 09a3893 |
-| Read or full write to link | 8 cycles or fewer | 7 | bench `latency`, 09a3893 |
-| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, 09a3893 |
-| Freed tag reissued | next cycle | on the link 2 cycles after the freeing R beat | bench `latency`, 09a3893 |
-| Cells | about 26,000 per slice, 16,000 top | 54,091 per slice, 40,693 top (synthesis) | P4, P5 |
+| Clock | 1.0 GHz, SS corner | slice WNS +16.3 ps at placement; top WNS -32.1 ps | P4 cbb16b2; P7 e06e59f |
+| Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, 10aba22 |
+| AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, 10aba22 |
+| Tags outstanding | 1,000 or more | 1,016 | bench `workload`, 10aba22 |
+| One ID alone | same rates | 98.9 and 98.7, 1,022 tags | bench `single_id`, 10aba22 |
+| Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, 10aba22 |
+| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, 10aba22 |
+| Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, 10aba22 |
+| Cells | about 26,000 per slice, 16,000 top | 54,091 per slice, 43,137 top (synthesis) | P4, P7 |
 | Slice start utilization | 52% | 49.5% | P4 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um | P5 |
 | SLVT share | 35% of cells or less | slice 16.0%, top 28.7% | P1, P2 |
