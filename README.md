@@ -7,7 +7,7 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top placed: eight slices between the north and south strips (run P5)](runs/rmu_placed.png)
+![The top placed: eight slices between the north and south strips (run P7)](runs/rmu_placed.png)
 
 The design is **not signed off**. Both levels reach detailed placement, where the slice meets 1.0 GHz
 and the top misses it by 32 ps, within the margin set for placement. Clock tree, routing and the
