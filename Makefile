@@ -67,7 +67,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan power_grid scan_swap global_place place cts global_route route eco final handoff check yield picture abstract early ci equivalence model xcheck xcheck-fault clean \
+.PHONY: synth floorplan power_grid scan_swap global_place place cts global_route route eco final handoff picture-routed check yield picture abstract early ci equivalence model xcheck xcheck-fault clean \
   slice-synth slice-place top-synth top-place
 
 # synthesis
@@ -115,6 +115,31 @@ $(STAMPS)/abstract: $(PNR)/5_place.odb FORCE
 $(PNR)/$(LEVEL).lef $(PNR)/$(LEVEL).lib &: $(STAMPS)/abstract
 	$(call run_step,abstract,$(LAYOUT) flow/abstract.tcl)
 
+# hand-off of the routed level: GDS, timing views by corner, each in a session of its own
+STREAM = klayout -zz -r
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)
+
+$(PNR)/final.def: $(PNR)/10_final.odb
+
+$(PNR)/final.gds: $(PNR)/10_final.odb flow/stream_gds.py
+	$(call run_step,gds,STREAM_DEF=$(PNR)/final.def STREAM_GDS=$@ $(STREAM) flow/stream_gds.py)
+
+$(HANDOFF)/$(LEVEL)_%.lib: $(PNR)/10_final.odb flow/views.tcl
+	$(call run_step,view_$*,VIEW_CORNER=$* $(LAYOUT) flow/views.tcl)
+
+$(HANDOFF)/$(LEVEL).gds: $(PNR)/final.gds
+	cp $< $@
+
+final: $(PNR)/10_final.odb $(PNR)/final.gds $(PNR)/10_final.yield
+handoff: final $(HANDOFF)/$(LEVEL).gds $(HANDOFF_VIEWS)
+
+# the yield rules judged on a routed database
+$(PNR)/%.yield: $(PNR)/%.odb scripts/yield_rules.tcl
+	$(call run_step,yield_rules_$*,CHECK_DB=$< CHECK_STAGE=routed $(LAYOUT) scripts/yield_rules.tcl)
+	@grep -E '^(CLEAN|VIOLATED|NOT JUDGED)|yield rules:' $(LOGS)/yield_rules_$*.log | tee $@
+
 floorplan: $(PNR)/1_floorplan.odb
 power_grid: $(PNR)/2_power_grid.odb
 scan_swap: $(PNR)/3_scan_swap.odb
@@ -145,6 +170,11 @@ picture: $(PNR)/5_place.odb
 	PICTURE_DEF=$(PNR)/5_place.def PICTURE_PNG=$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/$(LEVEL)_placed.png $(BUILD)/$(LEVEL)_placed_small.png $(PICTURE_SHRINK)
+
+picture-routed: $(PNR)/10_final.odb
+	PICTURE_DEF=$(PNR)/final.def PICTURE_PNG=$(BUILD)/$(LEVEL)_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/$(LEVEL)_routed.png $(BUILD)/$(LEVEL)_routed_small.png $(PICTURE_SHRINK)
 
 # sign-off's early checks (constraints and taps) on the globally placed DEF
 early: $(PNR)/4_global_place.odb
@@ -178,6 +208,20 @@ xcheck-fault:
 	@if $(XCHECK) tests/cases/xcheck_lost_reset.patch; then echo "xcheck passed a planted fault"; exit 1; fi
 	@grep -q "XCHECK FAIL" build/xcheck/xcheck.log || { echo "xcheck failed, but not on the planted fault"; exit 1; }
 	@echo "xcheck-fault: the planted fault was found"
+
+# shift simulation through every scan chain of the placed level; and the same with one SI pin moved to
+# another chain's net, which must fail on the broken chain alone
+SCAN_FAULT = $(if $(filter $(TOP),$(LEVEL)),33 34,1 2)
+.PHONY: scan-sim scan-sim-fault
+scan-sim:
+	$(SCAN_SIM) $(LEVEL)
+scan-sim-fault:
+	@if $(SCAN_SIM) $(LEVEL) $(SCAN_FAULT); then echo "scan-sim passed a broken chain"; exit 1; fi
+	@awk -v broken=$(word 1,$(SCAN_FAULT)) -v chains=$$(wc -l < build/scan_sim/$(LEVEL)-fault/chains.txt) \
+	  '$$1 == "chain" { if ($$NF == "FAIL") { hit += ($$2 == broken); other += ($$2 != broken) } else if ($$NF == "PASS") passed++ } \
+	  END { exit !(hit == 1 && other == 0 && passed == chains - 1) }' build/scan_sim/$(LEVEL)-fault/scan_sim.log \
+	  || { echo "scan-sim failed, but not on chain $(word 1,$(SCAN_FAULT)) alone"; exit 1; }
+	@echo "scan-sim-fault: chain $(word 1,$(SCAN_FAULT)) failed alone"
 
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(STAMPS) $(LOGS)

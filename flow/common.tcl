@@ -19,18 +19,34 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# slow corner: flops come from the first Vt named
-set liberty_files {}
-foreach vt {LVT SLVT} {
-  lappend liberty_files \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Liberty by corner: the slow one alone up to placement, and from the clock tree on also the fast one for
+# hold, where a stage sets timing_corners before sourcing this file. Flops come from the first Vt named. The
+# macros have a typical view only, which serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners {slow}
 }
-foreach lib [concat $liberty_files $macro_libs] {
-  read_liberty $lib
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set tag [dict get $corner_tags $corner]
+  set liberty_files {}
+  foreach vt {LVT SLVT} {
+    lappend liberty_files \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  foreach lib [concat $liberty_files $macro_libs] {
+    if {[llength $timing_corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # Load the checkpoint of an earlier stage (odb, or DEF with the libraries above), or the netlist

@@ -23,7 +23,9 @@ if {$level eq "rmu_slice"} {
   # The ROB banks form two columns against the west and east edges, above the band that holds the response
   # and R registers, and the ORT macros sit on top of them in the middle of the slice. Every macro touches
   # the core edge, so no short row is left beside it, and its pin edge (the left edge in R0) faces the
-  # logic between the columns. A y origin on the 48 nm M4 pitch puts the pins on tracks.
+  # logic between the columns. A y origin on the 48 nm M4 pitch puts the pins on tracks. Stacked macros
+  # stand macro_gap apart, because the lowest pin of the upper one lies 48 nm above its edge and the
+  # lower one's M4 obstruction reaches its own edge, which leaves no legal way into that pin when they abut.
   set rob [instances_of $rob_master]
   set ort [instances_of $ort_master]
   if {[llength $rob] != 4 || [llength $ort] != 2} {
@@ -39,10 +41,10 @@ if {$level eq "rmu_slice"} {
   set east_rob_x [expr {$core_x1 - $rob_width}]
   set east_ort_x [expr {$core_x1 - $ort_width}]
   place_macro -macro_name [lindex $rob 0] -location [list $core_x0 $y] -orientation MY -exact
-  place_macro -macro_name [lindex $rob 1] -location [list $core_x0 [expr {$y + $rob_height}]] -orientation MY -exact
+  place_macro -macro_name [lindex $rob 1] -location [list $core_x0 [expr {$y + $rob_height + $macro_gap}]] -orientation MY -exact
   place_macro -macro_name [lindex $rob 2] -location [list $east_rob_x $y] -orientation R0 -exact
-  place_macro -macro_name [lindex $rob 3] -location [list $east_rob_x [expr {$y + $rob_height}]] -orientation R0 -exact
-  set ort_y [expr {$y + 2 * $rob_height}]
+  place_macro -macro_name [lindex $rob 3] -location [list $east_rob_x [expr {$y + $rob_height + $macro_gap}]] -orientation R0 -exact
+  set ort_y [expr {$y + 2 * ($rob_height + $macro_gap)}]
   place_macro -macro_name [lindex $ort 0] -location [list $core_x0 $ort_y] -orientation MY -exact
   place_macro -macro_name [lindex $ort 1] -location [list $east_ort_x $ort_y] -orientation R0 -exact
 } else {

@@ -11,6 +11,8 @@ set die_area {0 0 83.7 304.02}
 set core_area {0.216 0.27 83.484 303.75}
 set south_band 24.0
 set macro_halo 2.0
+# four M4 pitches between stacked macros
+set macro_gap 0.192
 set tap_distance 25
 set rob_master fakeram_256x64
 set ort_master fakeregfile_128x64
@@ -39,3 +41,19 @@ set signal_layers M2-M6
 set clock_layers M5-M6
 set clock_ports {clk}
 set place_density 0.62
+
+# clock tree
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 55
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 5
+
+# routing
+# setup may miss by up to 2% of the period at global route, for the repair on extracted wires to make up
+set route_start_setup_miss 20
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# M5 kept off the pin column of the register files, 0.1 um wide from their pin edge
+set pin_column_guard {fakeregfile_128x64 M5 0.1}

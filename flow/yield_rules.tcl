@@ -32,6 +32,57 @@ puts "yield rules: padding of one site on each side of [llength $padded] masters
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "yield rules: signals on $signal_layers, clock trunks on $clock_layers"
 
+# The router counts a clock gate's pin as a register's, so a net that feeds clock gates and buffers would
+# go on the signal layers. The rule counts it as trunk: every net of the tree that reaches no register or
+# macro clock pin gets the clock layers by name, through buffers, inverters and clock gates from the port.
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set trunks {}
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        set leaf 1
+      } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+set trunks [trunk_nets]
+if {$trunks ne {}} {
+  set_net_routing -layers $clock_layers [lmap net $trunks {$net getName}]
+  puts "yield rules: [llength $trunks] trunk nets held to $clock_layers"
+}
+
 # Free M7 tracks: an obstruction on each reserved track over the whole die, made once
 if {[info exists m7_free_period]} {
   set block [ord::get_db_block]

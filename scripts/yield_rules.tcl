@@ -79,19 +79,37 @@ dict for {y cells} $by_row {
 report_rule padding [llength $padding_faults] \
   "$padded padded cells[expr {$padding_faults eq {} ? "" : ", without a free site: [lrange $padding_faults 0 9]"}]"
 
-# Wires of a net on layers outside a set, apart from pin access of at most one micron
-proc wires_off_layers {net layers} {
-  set off 0
+# Shapes of a net's wire as {layer x0 y0 x1 y1}; a via counts on the layers above and below its cut
+proc wire_segments {net} {
+  set segments {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return 0
+    return {}
   }
-  foreach shape [$wire getShapes] {
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
     if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via ne "NULL"} {
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend segments [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
       continue
     }
-    set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-    if {[[$shape getTechLayer] getName] ni $layers && $length > $::dbu} {
+    lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $segments
+}
+
+# Wire segments of a net on layers outside a set, apart from pin access of at most one micron
+proc wires_off_layers {net layers} {
+  set off 0
+  foreach segment [wire_segments $net] {
+    lassign $segment layer_name x0 y0 x1 y1
+    if {$layer_name ni $layers && max($x1 - $x0, $y1 - $y0) > $::dbu} {
       incr off
     }
   }
@@ -198,12 +216,10 @@ if {[info exists m7_free_period]} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] eq $m7} {
-          lappend spans [list [$shape xMin] [$shape xMax]]
-        }
+    foreach segment [wire_segments $net] {
+      lassign $segment layer_name x0 y0 x1 y1
+      if {$layer_name eq "M7"} {
+        lappend spans [list $x0 $x1]
       }
     }
   }

@@ -1,0 +1,41 @@
+# Global routing, with timing repaired on the global routes at both corners
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+
+load_design $out_dir/6_cts.odb
+set ::clock_tree_built 1
+set_extraction_rules_file -flow $platform/rcx_patterns.rules
+load_constraints
+run_hook post_read
+source $flow_dir/yield_rules.tcl
+source $flow_dir/reports.tcl
+
+global_route -allow_congestion -congestion_report_file $out_dir/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 7_global_route_first
+
+# repair on the routes, which are updated where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# The design is routed again from scratch without -allow_congestion, so any overflow stops the stage
+global_route -congestion_report_file $out_dir/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_global_route
+
+# Detailed routing starts only from timing that is nearly met and hold that is met
+set setup_slack [sta::worst_slack -max -corner slow]
+set hold_slack [sta::worst_slack -min -corner fast]
+if {$setup_slack < -$route_start_setup_miss || $hold_slack < 0} {
+  error [format "global route: setup WNS %.1f ps, hold WNS %.1f ps; detailed routing needs setup within %s ps and hold met" \
+    $setup_slack $hold_slack $route_start_setup_miss]
+}
+save_stage 7_global_route
