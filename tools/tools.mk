@@ -32,3 +32,6 @@ EQUIVALENCE = tools/eqcheck/run.sh
 
 # four-state check of the control outputs after reset
 XCHECK = tools/xcheck.sh
+
+# shift simulation through the scan chains of a placed level
+SCAN_SIM = SCAN_THREADS=$(THREADS) tools/scan_sim.sh
