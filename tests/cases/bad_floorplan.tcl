@@ -1,6 +1,6 @@
 # A placed slice with four faults that the floorplan check must find: a ROB bank turned so that its pins face
 # the slice edge, a request pin moved to the south edge, a cell in a macro keep-out, and a broken scan chain.
-#   CHECK_DB=build/rmu_slice/pnr/5_place.odb laypnr -exit tests/cases/bad_floorplan.tcl   (flow environment of make)
+#   CHECK_DB=build/rmu_slice/pnr/5_place.odb $(LAYOUT) tests/cases/bad_floorplan.tcl   (LAYOUT as in tools/tools.mk, in the flow environment of make)
 #   make check PLACED=build/rmu_slice/tests/bad_floorplan.odb                             must fail
 
 source flow/common.tcl

@@ -1,6 +1,6 @@
 # A placed slice in which one flop is moved to touch its right-hand neighbour, so that the yield rule report
 # must show a padding violation.
-#   CHECK_DB=build/rmu_slice/pnr/5_place.odb laypnr -exit tests/cases/bad_padding.tcl     (flow environment of make)
+#   CHECK_DB=build/rmu_slice/pnr/5_place.odb $(LAYOUT) tests/cases/bad_padding.tcl   (LAYOUT as in tools/tools.mk, in the flow environment of make)
 #   make yield PLACED=build/rmu_slice/tests/bad_padding.odb                               must fail
 
 source flow/common.tcl
