@@ -97,3 +97,14 @@ stage did not produce the figure.
      - --
      - 69.9% (slices included)
      - :doc:`p7_top_timing`
+   * - P8
+     - slice
+     - f7c13a6
+     - final, GDS and views
+     - +12.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 13,127
+     - :doc:`p8_slice_route`

@@ -9,15 +9,16 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 
 ![The top placed: eight slices between the north and south strips (run P7)](runs/rmu_placed.png)
 
-The design is **not signed off**. Both levels reach detailed placement, where the slice meets 1.0 GHz
-and the top misses it by 32 ps, within the margin set for placement. Clock tree, routing and the
-sign-off runs are the next work.
+The design is **not signed off**. The slice is routed to GDS with timing met at both corners, no router
+marker and no yield-rule violation; its sign-off run fails only its static drop (0.531% against 0.5%),
+and its function checks have not yet run inside a whole run. The top reaches detailed placement, where
+it misses 1.0 GHz by 32 ps, within the margin set for placement. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice WNS +16.3 ps at placement; top WNS -32.1 ps | P4 cbb16b2; P7 e06e59f |
+| Clock | 1.0 GHz, SS corner | slice routed: setup +12.4 ps (SS), hold +7.3 ps (FF); top placed: -32.1 ps | P8 f7c13a6; P7 e06e59f |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, 10aba22 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, 10aba22 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, 10aba22 |
@@ -29,9 +30,10 @@ sign-off runs are the next work.
 | Slice start utilization | 52% | 49.5% | P4 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um | P5 |
 | SLVT share | 35% of cells or less | slice 16.0%, top 28.7% | P1, P2 |
-| Clock skew and insertion | 100 ps, 595 ps | not yet measured (no clock tree) | |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | not yet run | |
-| Yield rules | zero violations on every routed database | padding clean at placement; routed rules not yet judged | P4, P5 |
+| DRC and LVS | clean | slice: no router marker, sign-off DRC and LVS pass | P8 |
+| Clock skew and insertion | 100 ps, 595 ps | slice alone: 28 ps skew, 227 to 309 ps insertion at SS; top tree not built | P8 |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.531% (misses); top not yet run | P8 |
+| Yield rules | zero violations on every routed database | slice routed: zero; top not routed | P8 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
