@@ -223,5 +223,20 @@ scan-sim-fault:
 	  || { echo "scan-sim failed, but not on chain $(word 1,$(SCAN_FAULT)) alone"; exit 1; }
 	@echo "scan-sim-fault: chain $(word 1,$(SCAN_FAULT)) failed alone"
 
+# every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=$(SLICE) handoff
+	signoff run signoff/$(SLICE).toml
+	$(MAKE) LEVEL=$(TOP) handoff
+	signoff run signoff/$(TOP).toml
+	$(MAKE) xcheck xcheck-fault
+	$(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault
+	$(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault
+	$(MAKE) model model-faults
+
+model-faults:
+	$(MAKE) -C model model-faults
+
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(STAMPS) $(LOGS)
