@@ -223,6 +223,12 @@ scan-sim-fault:
 	  || { echo "scan-sim failed, but not on chain $(word 1,$(SCAN_FAULT)) alone"; exit 1; }
 	@echo "scan-sim-fault: chain $(word 1,$(SCAN_FAULT)) failed alone"
 
+# the protocol models' counterexamples as one bench run of their own: they test managers that the interface
+# specification now excludes while an atomic that returns data is outstanding, and the design fails them
+.PHONY: model-cases
+model-cases:
+	$(BENCH_RUN) model_cases
+
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
 .PHONY: signoff
 signoff:
@@ -233,7 +239,7 @@ signoff:
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault
 	$(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault
-	$(MAKE) model model-faults
+	$(MAKE) model model-faults model-cases
 
 model-faults:
 	$(MAKE) -C model model-faults

@@ -94,6 +94,12 @@ module rmu_tb;
   bit traffic_on = 1'b0;
   bit done = 1'b0;
 
+  // Loops over slices and IDs run to these variables rather than to constants. The simulator
+  // unrolls short constant loops with every request call in them, which made the bench's C++
+  // about four times larger and its compile many times slower.
+  int slice_count = 8;
+  int id_count = 32;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == max_cycles && !done) begin
@@ -496,7 +502,7 @@ module rmu_tb;
     u_sb.check_latency = 1'b1;
     u_link.latency_min = 30;
     u_link.latency_max = 30;
-    for (int slice = 0; slice < 8; slice++) begin
+    for (int slice = 0; slice < slice_count; slice++) begin
       read(5'(slice), fresh_line(slice));
       wait_idle(300, "single read");
       read(5'(slice), fresh_line(slice) | 48'h10, 3'd2);
@@ -597,15 +603,23 @@ module rmu_tb;
     wait_idle(1000, "full line");
     expect_words(addr, 2, "full line by merging, then one more write");
 
-    // one more open line than there are entries sends the oldest
+    // one more open line than there are entries sends the oldest, in every slice
     lines.delete();
     for (int index = 0; index <= rmu_pkg::COMBINE_ENTRIES; index++) begin
-      lines.push_back(fresh_line(1));
-      write(5'(8 + index), lines[index], 64'h10);
+      for (int slice = 0; slice < slice_count; slice++) begin
+        lines.push_back(fresh_line(slice));
+        write(5'(8 + index), lines[$], 64'h10);
+      end
     end
-    start = cycle;
-    wait_requests(u_sb.requests + 1, 150, "entry needed by another line");
-    check(u_sb.last_request_line == lines[0][47:6], "the entry sent for a new line was not the oldest");
+    wait_cycles(150);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      line = lines[slice][47:6];
+      check(u_sb.words_by_line.exists(line), $sformatf("oldest entry of slice %0d not sent for a new line", slice));
+      for (int index = 1; index <= rmu_pkg::COMBINE_ENTRIES; index++) begin
+        line = lines[8 * index + slice][47:6];
+        check(!u_sb.words_by_line.exists(line), $sformatf("younger entry %0d of slice %0d sent early", index, slice));
+      end
+    end
     wait_idle(1500, "entries by window");
 
     // another ID's partial write to an open line
@@ -615,6 +629,47 @@ module rmu_tb;
     write(5'd13, addr, 64'h4);
     wait_idle(1500, "two IDs on one line");
     expect_words(addr, 3, "partial writes of two IDs to one line");
+
+    // in every slice, three byte writes a few cycles apart merge into one word, and two byte
+    // writes of one ID with a full-line write between them do not merge
+    u_reg.write(REG_CONTROL, 32'd64);
+    lines.delete();
+    for (int slice = 0; slice < slice_count; slice++) begin
+      lines.push_back(fresh_line(slice));
+      write(5'(16 + slice), lines[slice], 64'h1);
+    end
+    for (int round = 1; round < 3; round++) begin
+      wait_cycles(5);
+      for (int slice = 0; slice < slice_count; slice++) write(5'(16 + slice), lines[slice], 64'h1 << round);
+    end
+    for (int slice = 0; slice < slice_count; slice++) begin
+      addr = fresh_line(slice);
+      lines.push_back(addr);
+      write(5'(24 + slice), addr, 64'h1);
+      write(5'(24 + slice), fresh_line(slice));
+      write(5'(24 + slice), addr, 64'h2);
+    end
+    wait_idle(1500, "merging in every slice");
+
+    // the same with another line's entry open first, so that the second entry is tested
+    for (int slice = 0; slice < slice_count; slice++) begin
+      addr = fresh_line(slice);
+      lines.push_back(addr);
+      write(5'(16 + slice), addr, 64'h1);
+      addr = fresh_line(slice);
+      lines.push_back(addr);
+      write(5'(24 + slice), addr, 64'h1);
+      write(5'(24 + slice), fresh_line(slice));
+      write(5'(24 + slice), addr, 64'h2);
+    end
+    wait_idle(1500, "merging in the second entry of every slice");
+    for (int slice = 0; slice < slice_count; slice++) begin
+      expect_words(lines[slice], 1, $sformatf("three spaced byte writes in slice %0d", slice));
+      expect_words(lines[8 + slice], 2, $sformatf("byte writes with a number between them in slice %0d", slice));
+      expect_words(lines[16 + 2 * slice], 1, $sformatf("open entry beside the second in slice %0d", slice));
+      expect_words(lines[17 + 2 * slice], 2, $sformatf("second entry, a number between the writes, slice %0d", slice));
+    end
+    u_reg.write(REG_CONTROL, 32'd255);
 
     // an atomic and a fenced write to a line with an open entry
     addr = fresh_line(6);
@@ -745,12 +800,147 @@ module rmu_tb;
     for (int index = 0; index < 4; index++) write(id, fresh_line(index % 8));
     wait_idle(3000, "ID 9 after atomics");
 
+    // every ID and direction: two requests, a fenced one and one more behind it, each followed by
+    // other IDs' traffic, so that the parked requests issue beside other requests
+    u_link.latency_min = 1;
+    u_link.latency_max = 8;
+    for (int fenced_id = 0; fenced_id < id_count; fenced_id++) begin
+      for (int index = 0; index < 4; index++) begin
+        read(5'(fenced_id), fresh_line(index), 3'd6, index == 2 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+        write(5'(fenced_id), fresh_line(index + 4), '1, index == 2 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+      end
+      for (int index = 0; index < 2 * id_count; index++) begin
+        id = 5'((fenced_id + 1 + index % 31) % 32);
+        read(id, fresh_line(index % 8));
+        write(id, fresh_line((index + 3) % 8));
+      end
+    end
+    wait_idle(8000, "fences on every ID");
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+
+    // atomics of each kind in every slice, one on each ID
+    for (int slice = 0; slice < slice_count; slice++) begin
+      write(5'(4 * slice), fresh_line(slice) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_LOAD_ADD);
+      write(5'(4 * slice + 1), fresh_line(slice) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_SWAP);
+      write(5'(4 * slice + 2), fresh_line(slice) | 48'h8, 64'hff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_STORE_EOR);
+      write(5'(4 * slice + 3), fresh_line(slice) | 48'h20, 64'hffff << 32, CACHE_MODIFIABLE, 8'd0, BURST_INCR,
+            ATOMIC_COMPARE);
+    end
+    wait_idle(4000, "atomics in every slice");
+
     // atomics and fenced requests beside other IDs' streams
     u_link.latency_min = 250;
     u_link.latency_max = 350;
     stream_with_probe(5'd20, 1'b0, 0, "writes_beside_atomic");
     stream_with_probe(5'd21, 1'b0, 1, "writes_beside_fenced_write");
     stream_with_probe(5'd22, 1'b1, 1, "reads_beside_fenced_read");
+  endtask
+
+  // counterexamples of the message model
+
+  // Full-line writes to one slice, one at a time, each waiting for its word on the link, until
+  // one finds no tag or count writes have gone. The B output is filled first by writes to
+  // another slice, so with BREADY low no B of this slice is granted and its tags stay taken.
+  task automatic fill_write_tags(logic [2:0] slice, int limit, output int sent, output bit stuck);
+    int earlier;
+    int start;
+    for (int index = 0; index < slice_count; index++) write(5'd1, fresh_line((slice + 2) % 8));
+    wait_requests(u_sb.requests + slice_count, 200, "writes to fill the B output");
+    wait_cycles(100);
+    sent = 0;
+    stuck = 1'b0;
+    while (sent < limit && !stuck) begin
+      earlier = u_sb.requests;
+      write(5'(2 + sent % 14), fresh_line(slice));
+      start = cycle;
+      while (u_sb.requests == earlier && cycle - start < 60) @(posedge clk);
+      if (u_sb.requests == earlier) stuck = 1'b1;
+      else sent++;
+    end
+  endtask
+
+  task automatic atomic_load(logic [4:0] id, logic [2:0] slice);
+    write(id, fresh_line(slice) | 48'h8, 64'h0000_0000_0000_ff00, CACHE_MODIFIABLE, 8'd0, BURST_INCR,
+          ATOMIC_LOAD_ADD);
+  endtask
+
+  task automatic wait_answer(bit want_r, int count, int limit, string what);
+    int earlier;
+    int start;
+    earlier = want_r ? u_axi.r_taken : u_axi.b_taken;
+    start = cycle;
+    while ((want_r ? u_axi.r_taken : u_axi.b_taken) < earlier + count && cycle - start < limit) @(posedge clk);
+    if ((want_r ? u_axi.r_taken : u_axi.b_taken) < earlier + count)
+      error($sformatf("%s: no %s in %0d cycles", what, want_r ? "R" : "B", limit));
+    else
+      $display("case passed: %s", what);
+  endtask
+
+  // An AtomicLoad to slice 3, then reads of slice 6 whose lines fill the R output while the
+  // manager takes no R, then reads on every other tag of slice 3. All responses but the atomic's
+  // are released, and the atomic's a little later.
+  task automatic hold_atomic_and_reads();
+    int atomic_tag;
+    u_link.hold = 1'b1;
+    atomic_load(5'd20, 3'd3);
+    wait_requests(u_sb.requests + 1, 200, "atomic to slice 3");
+    atomic_tag = u_sb.atomic_tag(5'd20);
+    for (int index = 0; index < slice_count; index++) read(5'd1, fresh_line(6));
+    wait_requests(u_sb.requests + slice_count, 200, "reads to slice 6");
+    u_link.release_except(10'(atomic_tag));
+    wait_cycles(100);
+    for (int index = 0; index < 127; index++) read(5'(2 + index % 14), fresh_line(3));
+    wait_stalled(100, 1000);
+    u_link.release_except(10'(atomic_tag));
+    wait_cycles(100);
+    check(atomic_tag >= 0 && u_link.release_tag(10'(atomic_tag)), "atomic response not held");
+    u_link.hold = 1'b0;
+  endtask
+
+  task automatic test_model_counterexamples();
+    int sent;
+    int written;
+    bit stuck;
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+
+    // BREADY held until an R; a plain write waits for the last tag of slice 3, which is kept for
+    // reads, and the AtomicLoad whose R the manager waits for is queued behind it
+    u_axi.b_waits_for_r = 1'b1;
+    fill_write_tags(3'd3, 200, written, stuck);
+    check(stuck, "model case 2: every write to slice 3 found a tag");
+    atomic_load(5'd20, 3'd3);
+    wait_answer(1'b1, 1, 1500, "model case 2, AtomicLoad behind a write that waits for a tag");
+    u_axi.b_waits_for_r = 1'b0;
+    wait_idle(4000, "model case 2 drain");
+
+    // the same manager, with the AtomicLoad itself at the head of the queue
+    u_axi.b_waits_for_r = 1'b1;
+    fill_write_tags(3'd3, written, sent, stuck);
+    check(!stuck && sent == written, $sformatf("model case 1: %0d of %0d writes left for slice 3", sent, written));
+    atomic_load(5'd20, 3'd3);
+    wait_answer(1'b1, 1, 1500, "model case 1, AtomicLoad with the last tag kept for reads");
+    u_axi.b_waits_for_r = 1'b0;
+    wait_idle(4000, "model case 1 drain");
+
+    // RREADY held until a B. The AtomicLoad takes a tag of slice 3, lines of slice 6 fill the R
+    // output, reads take every other tag of slice 3, and then a write to slice 3 finds no tag.
+    u_axi.r_waits_for_b = 1'b1;
+    hold_atomic_and_reads();
+    write(5'd21, fresh_line(3));
+    wait_answer(1'b0, 1, 1500, "model case 3, R held until a B with the AtomicLoad and reads on every tag");
+    u_axi.r_waits_for_b = 1'b0;
+    wait_idle(4000, "model case 3 drain");
+
+    // The strict manager takes no R while a write is outstanding, so the same placement holds
+    // the R output for it too.
+    u_axi.r_strict = 1'b1;
+    hold_atomic_and_reads();
+    write(5'd21, fresh_line(3));
+    wait_answer(1'b0, 2, 1500, "model case 4, strict manager with reads and an AtomicLoad on every tag");
+    u_axi.r_strict = 1'b0;
+    wait_idle(4000, "model case 4 drain");
   endtask
 
   // 7. backpressure
@@ -763,9 +953,10 @@ module rmu_tb;
     u_link.latency_min = 60;
     u_link.latency_max = 200;
 
-    // R held until a B arrives, with reads on every tag
+    // R held until a B arrives, with reads on every tag. Reads come in pairs to one slice, so that
+    // its request queue fills with one request already in the steering register.
     u_axi.rready_hold = 1'b1;
-    for (int index = 0; index < 1100; index++) read(5'(index % 16), fresh_line(index % 8));
+    for (int index = 0; index < 1100; index++) read(5'(index % 16), fresh_line(index / 2 % 8));
     wait_stalled(300, 5000);
     b_before = u_sb.b_responses;
     write(5'd20, fresh_line(3));
@@ -777,7 +968,7 @@ module rmu_tb;
 
     // B held until an R arrives, with writes on every tag
     u_axi.bready_hold = 1'b1;
-    for (int index = 0; index < 1100; index++) write(5'(index % 16), fresh_line(index % 8));
+    for (int index = 0; index < 1100; index++) write(5'(index % 16), fresh_line(index / 2 % 8));
     wait_stalled(300, 5000);
     r_before = u_sb.r_beats;
     read(5'd20, fresh_line(5));
@@ -786,6 +977,15 @@ module rmu_tb;
     check(u_sb.r_beats > r_before, "no R while B was held with every write tag taken");
     u_axi.bready_hold = 1'b0;
     wait_idle(4000, "writes after B hold");
+
+    // R held while reads to one slice take its tags and fill its request queue, slice by slice
+    for (int slice = 0; slice < slice_count; slice++) begin
+      u_axi.rready_hold = 1'b1;
+      for (int index = 0; index < 140; index++) read(5'(index % 16), fresh_line(slice));
+      wait_stalled(100, 2000);
+      u_axi.rready_hold = 1'b0;
+      wait_idle(3000, "reads to one slice after R hold");
+    end
 
     // Two IDs each with reads in slices 1 and 0, in opposite orders. The second read of each ID
     // is answered first, so both slices hold a line that is not next when the first lines arrive.
@@ -843,6 +1043,7 @@ module rmu_tb;
     u_link.forward_pct = 100;
     u_axi.rready_pct = 100;
     u_axi.bready_pct = 100;
+    u_link.random_status = 1'b0;
   endtask
 
   // 8. the block's own error answers
@@ -895,6 +1096,17 @@ module rmu_tb;
     write(5'd12, fresh_line(4));
     wait_idle(2000, "after atomic errors");
 
+    // a request through each slice, then an error answer on the same ID, which the return
+    // arbiter compares against the number that the slice's grant advanced
+    for (int slice = 0; slice < slice_count; slice++) begin
+      read(5'd13, fresh_line(slice));
+      read(5'd13, fresh_line(slice), 3'd6, CACHE_MODIFIABLE, 8'd1);
+      write(5'd13, fresh_line(slice));
+      write(5'd13, fresh_line(slice), '1, CACHE_MODIFIABLE, 8'd1);
+      expected_errors += 2;
+    end
+    wait_idle(3000, "error answers after each slice");
+
     u_reg.read(REG_ERROR_COUNT, count);
     check(count == 32'(expected_errors), $sformatf("ERROR_COUNT %0d, expected %0d", count, expected_errors));
     check(u_sb.own_errors == expected_errors, $sformatf("bench counted %0d own errors, expected %0d",
@@ -923,6 +1135,18 @@ module rmu_tb;
     u_link.latency_min = 500;
     u_link.latency_max = 700;
     u_link.noise = 1'b1;
+
+    // rst_n with an open combine entry in every slice; none may reach the link after it
+    u_reg.write(REG_CONTROL, 32'd255);
+    for (int slice = 0; slice < slice_count; slice++) write(5'(slice), fresh_line(slice), 64'hf0);
+    wait_stalled(20, 500);
+    reset_point();
+    clk_reset(40.0, 0);
+    wait_link_ready();
+    for (int slice = 0; slice < slice_count; slice++) read(5'(slice), fresh_line(slice));
+    wait_idle(3000, "open entries at reset");
+    check(u_sb.requests == 8, $sformatf("%0d link words after a reset with open entries, expected 8 reads", u_sb.requests));
+
     foreach (offsets[round]) begin
       traffic_on = 1'b1;
       fork
@@ -1111,6 +1335,71 @@ module rmu_tb;
     wait_idle(3000, "traffic across resets");
   endtask
 
+  // Release times of the resets: cycles from rst_n rising to the first response credit, and ns
+  // from each reset rising to the acknowledge of a register read that waited for it.
+  task automatic reset_release_times(output int credit_cycles, output real cfg_ack_ns, output real clk_ack_ns);
+    realtime rise;
+
+    // rst_n alone
+    reset_point();
+    clk_reset(40.0, 0);
+    wait (u_link.credit_pulses > 0);
+    credit_cycles = u_link.first_credit_delay;
+    wait_link_ready();
+
+    // cfg_rst_n alone, with a read presented at the first cfg_clk edge after it
+    reset_point();
+    cfg_reset(40.0);
+    rise = $realtime;
+    u_reg.start(1'b0, REG_ID, '0);
+    u_reg.wait_done();
+    cfg_ack_ns = ($realtime - rise) / 1ns;
+    check(u_reg.acknowledged && u_reg.read_data == ID_VALUE, "ID read after cfg_rst_n");
+
+    // a read held by rst_n
+    reset_point();
+    fork
+      clk_reset(40.0, 0);
+    join_none
+    #(1ns);
+    u_reg.start(1'b0, REG_ID, '0);
+    @(posedge rst_n);
+    rise = $realtime;
+    u_reg.wait_done();
+    clk_ack_ns = ($realtime - rise) / 1ns;
+    check(u_reg.acknowledged && u_reg.read_data == ID_VALUE, "ID read held by rst_n");
+    wait_link_ready();
+  endtask
+
+  // With test_mode high the reset synchronizers are bypassed, so each reset ends at once.
+  task automatic test_reset_bypass();
+    int credit_cycles[2];
+    real cfg_ack_ns[2];
+    real clk_ack_ns[2];
+    string prefix;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      prefix = (mode == 1) ? "test_mode" : "functional";
+      reset_release_times(credit_cycles[mode], cfg_ack_ns[mode], clk_ack_ns[mode]);
+      $display("FIGURE %s_first_credit_cycles %0d", prefix, credit_cycles[mode]);
+      $display("FIGURE %s_cfg_reset_ack_ns %.1f", prefix, cfg_ack_ns[mode]);
+      $display("FIGURE %s_clk_reset_ack_ns %.1f", prefix, clk_ack_ns[mode]);
+    end
+    test_mode = 1'b0;
+
+    // each bypass saves at least one cycle of its own clock
+    check(credit_cycles[1] < credit_cycles[0], "test_mode: first response credit no earlier after rst_n");
+    check(cfg_ack_ns[1] < cfg_ack_ns[0] - 0.5 * cfg_period_ns, "test_mode: register read no earlier after cfg_rst_n");
+    check(clk_ack_ns[1] < clk_ack_ns[0] - 0.5 * cfg_period_ns, "test_mode: register read no earlier after rst_n");
+
+    // traffic after the bypass
+    for (int index = 0; index < 2 * slice_count; index++) begin
+      read(5'(index), fresh_line(index % 8));
+      write(5'(index), fresh_line(index % 8));
+    end
+    wait_idle(1000, "traffic after test_mode");
+  endtask
+
   // 12. registers
   task automatic test_registers();
     logic [31:0] value;
@@ -1197,6 +1486,8 @@ module rmu_tb;
     u_reg.expect_read(REG_CONTROL, 32'd2, '1);
     requests = u_sb.requests;
     u_reg.expect_read(REG_REQUEST_COUNT, requests, '1);
+
+    test_reset_bypass();
   endtask
 
   // end of run
@@ -1254,6 +1545,7 @@ module rmu_tb;
       "cfg_reset": test_cfg_reset();
       "min_resets": test_min_resets();
       "registers": test_registers();
+      "model_cases": test_model_counterexamples();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

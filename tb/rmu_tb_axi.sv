@@ -46,6 +46,11 @@ module rmu_tb_axi
   bit rready_hold = 1'b0;
   bit bready_hold = 1'b0;
 
+  // managers that wait for the other channel
+  bit r_waits_for_b = 1'b0;
+  bit b_waits_for_r = 1'b0;
+  bit r_strict = 1'b0;
+
   // queues
   axi_addr_t read_queue[$];
   axi_addr_t write_queue[$];
@@ -55,6 +60,8 @@ module rmu_tb_axi
   int reads_sent = 0;
   int writes_sent = 0;
   int beats_sent = 0;
+  int r_taken = 0;
+  int b_taken = 0;
 
   function automatic void push_read(axi_addr_t request);
     read_queue.push_back(request);
@@ -158,8 +165,18 @@ module rmu_tb_axi
       end
 
       // response ready
-      axi_rready <= !rready_hold && chance(rready_pct);
-      axi_bready <= !bready_hold && chance(bready_pct);
+      // A manager that waits for a B holds RREADY low until one comes, and the reverse. The strict
+      // manager takes no R while any write of its own, atomics included, has no B yet.
+      if (axi_rvalid && axi_rready) begin
+        r_taken++;
+        b_waits_for_r = 1'b0;
+      end
+      if (axi_bvalid && axi_bready) begin
+        b_taken++;
+        r_waits_for_b = 1'b0;
+      end
+      axi_rready <= !rready_hold && !r_waits_for_b && !(r_strict && writes_sent != b_taken) && chance(rready_pct);
+      axi_bready <= !bready_hold && !b_waits_for_r && chance(bready_pct);
     end
   end
 

@@ -41,6 +41,7 @@ module rmu_tb_link
   int block_rise = 0;
   int credit_pulses = 0;
   int last_credit_cycle = 0;
+  int first_credit_delay = 0;
 
   // remote socket
   logic [511:0] memory[logic [41:0]];
@@ -148,6 +149,15 @@ module rmu_tb_link
     return 1'b0;
   endfunction
 
+  function automatic void release_except(logic [9:0] tag);
+    link_rsp_t kept[$];
+    foreach (held[index]) begin
+      if (held[index].tag == tag) kept.push_back(held[index]);
+      else ready.push_back(held[index]);
+    end
+    held = kept;
+  endfunction
+
   function automatic void release_slice_first(logic [2:0] slice);
     link_rsp_t others[$];
     foreach (held[index]) begin
@@ -196,6 +206,7 @@ module rmu_tb_link
     rsp_credits++;
     credit_pulses++;
     if (credit_pulses == 1) begin
+      first_credit_delay = cycle - block_rise;
       if (cycle - block_rise < CREDIT_DELAY_MIN || cycle - block_rise > CREDIT_DELAY_MAX + 1)
         error($sformatf("first lrsp_credit %0d cycles after rst_n rose, outside %0d to %0d",
                         cycle - block_rise, CREDIT_DELAY_MIN, CREDIT_DELAY_MAX));

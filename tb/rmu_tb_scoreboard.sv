@@ -4,6 +4,7 @@ module rmu_tb_scoreboard
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         axi_awvalid,
   input  logic         axi_awready,
@@ -230,6 +231,14 @@ module rmu_tb_scoreboard
     foreach (txns[serial]) begin
       if (txns[serial].kind == READ && txns[serial].id == id && txns[serial].order == order && txns[serial].sent)
         return int'(txns[serial].tag);
+    end
+    return -1;
+  endfunction
+
+  // tag of the atomic of an ID that is on the link, or -1
+  function automatic int atomic_tag(logic [4:0] id);
+    foreach (txns[serial]) begin
+      if (txns[serial].kind == ATOMIC && txns[serial].id == id && txns[serial].sent) return int'(txns[serial].tag);
     end
     return -1;
   endfunction
@@ -660,7 +669,9 @@ module rmu_tb_scoreboard
       since_rise = 0;
     end else if (port_reset) begin
       low_before = 1'b0;
-      check_quiet();
+      // The 8-cycle tail is a functional-mode figure. With test_mode high the synchronizers are
+      // bypassed and the ports open earlier, so only the low phase is checked.
+      if (!test_mode) check_quiet();
       since_rise++;
       if (since_rise == PORT_RESET_TAIL) port_reset = 1'b0;
     end else begin
