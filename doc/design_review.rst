@@ -126,17 +126,17 @@ was rerun on the registered grants and covers that change.
        other while an atomic that returns data is outstanding. The fix in the design, an atomic queue
        and reserve of its own with the atomic's B moved to a register beside the return arbiter, is
        modelled but not built.
-     - Message model (earlier revision); bench case in ``backpressure``
+     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``), which fails
    * - M2
      - The same manager, with the AtomicLoad waiting behind a plain write at the head of the slice's
        write queue, which waits for a tag.
      - serious
      - Open, as M1.
-     - Message model (earlier revision); bench case in ``backpressure``
+     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``), which fails
    * - M3
      - A manager that takes no R while any write is outstanding, with a read and an AtomicLoad holding
        a slice's tags: a write waits for ever.
      - serious
      - Excluded by the interface specification's rule for atomics that return data; the model run
        ``messages_strict_atomic`` keeps showing it.
-     - Message model ``messages_strict_atomic``
+     - Message model ``messages_strict_atomic``; bench run ``model_cases``, which fails

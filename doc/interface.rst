@@ -295,6 +295,9 @@ Reset           Minimum low  What it does
                              ``clk`` domain and the registers' contents are not touched.
 ==============  ===========  =================================================================================
 
+The 8-cycle tail after ``rst_n`` rises holds in functional operation. With ``test_mode`` high the
+synchronizers are bypassed and the ports open about two cycles after release.
+
 The 40 ns cover four ``cfg_clk`` cycles, enough for the two-stage synchronizers on both sides of the
 register crossing and for the ``clk`` domain's reset pipeline. Either reset may be asserted alone or with
 the other, in any cycle. A request presented in the first cycle after a reset ends waits until the port

@@ -218,8 +218,11 @@ five are reproduced by ``make -C model model-faults``.
        shows again in the next cycle as a stale candidate, and is granted a second time.
      - expected to fail
 
-Each row is a directed bench test to add, with the manager and the placement given. The bench
-checks that every response returns in order and that the run ends with nothing outstanding.
+The first three rows and ``messages_strict_atomic`` are the bench run ``model_cases`` (``make
+model-cases``), with the manager and the placement given; the RTL still issues an atomic from the write
+queue under the write reservation and readies its B after its R, so all four fail there and stand in
+the pending list. The interface specification excludes these managers while an atomic that returns data
+is outstanding. The pipeline rows are covered by the bench's ``backpressure`` and ``workload`` runs.
 
 Runs
 ----
