@@ -62,9 +62,17 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
 `rumur`.
 
     bash .ci/run                       # the test command: what CI runs on every landing
-    make LEVEL=rmu_slice place         # the slice through detailed placement
-    make LEVEL=rmu place               # the top, against the slice's abstract
+    make LEVEL=rmu_slice handoff       # the slice to GDS and its timing views
+    make LEVEL=rmu place               # the top through detailed placement, against the slice's abstract
+    make signoff                       # every level, its sign-off run and the project's own checks
+    make xcheck                        # four-state run: no control output unknown after reset
+    make LEVEL=rmu_slice scan-sim      # shift simulation through every scan chain of a placed level
     make model                         # both Murphi models, outside CI
-    signoff run signoff/rmu_slice.toml # sign-off of the slice
+    make model-cases                   # the models' counterexamples on the design (they fail, see below)
+
+The project's own checks (`xcheck`, `scan-sim`, the floorplan check, the yield-rule report) are each
+run once on a planted fault by a `-fault` target or a case under `tests/cases/`. The protocol models'
+counterexamples with atomics that return data fail on the design; they run apart from the sign-off
+bench and stand in `signoff/pending`, with every other open item.
 
 `build/` holds every output and is not committed; it may be a link to a larger disk.
