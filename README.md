@@ -31,6 +31,7 @@ it misses 1.0 GHz by 32 ps, within the margin set for placement. Open items stan
 | Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um | P5 |
 | SLVT share | 35% of cells or less | slice 16.0%, top 28.7% | P1, P2 |
 | DRC and LVS | clean | slice: no router marker, sign-off DRC and LVS pass | P8 |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | top draw: 26 of 30, 17 of 20 | bench, c34ca76 |
 | Clock skew and insertion | 100 ps, 595 ps | slice alone: 28 ps skew, 227 to 309 ps insertion at SS; top tree not built | P8 |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.531% (misses); top not yet run | P8 |
 | Yield rules | zero violations on every routed database | slice routed: zero; top not routed | P8 |
