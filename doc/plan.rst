@@ -227,7 +227,10 @@ Inside a slice the ROB macros stand in two columns flush with the west edge (mir
 from 24 um above the south edge up to 108 um, with their pins facing the middle. The two ORT macros
 sit on top of the ROB columns (108 to 142 um), also flush. A 24 um band below the ROB holds the
 response and R registers, and the request side takes the north 162 um. Macro origins lie on the M4
-pitch so that their pins are on tracks, and each has a 2 um halo without rows.
+pitch so that their pins are on tracks, and each has a 2 um halo without rows. Stacked macros stand
+0.192 um apart, because the lowest pin of the upper macro otherwise sits 48 nm from the lower macro's
+obstruction and the router cannot reach it cleanly, and an M5 blockage over the register file's pin
+column keeps the router's patches off its supply stripes.
 
 Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
 controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to
