@@ -27,9 +27,19 @@ if {$level eq "rmu_slice"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  define_pdn_grid -name macros -macro -cells [list $rob_master $ort_master] -voltage_domains CORE \
+  define_pdn_grid -name rob -macro -cells [list $rob_master] -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid rob -layers {M4 M5}
+
+  # The register files draw their current from M4 pins 8.3 um long, which the core's M5 straps cross only
+  # twice. M5 straps between the core's ones halve the path along those pins.
+  define_pdn_grid -name ort -macro -cells [list $ort_master] -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  dict with ort_m5_strap {
+    add_pdn_stripe -grid ort -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  add_pdn_connect -grid ort -layers {M4 M5}
+  add_pdn_connect -grid ort -layers {M5 M6}
 } else {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

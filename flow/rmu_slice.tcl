@@ -22,6 +22,7 @@ set grid_pin_layer M6
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set ort_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.9}
 
 # scan
 set scan_flop_from DFFHQNx1
