@@ -242,3 +242,7 @@ Power
 The slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, which are its supply
 pins; the macros join M5 from their M4 pins. The top carries M8 and M9 straps 1.6 um wide about every
 21.5 um. The 3% static drop is shared as 0.5% in a slice and 2.5% at the top.
+
+The register files draw about 1.2 mW each through M4 pins 8.3 um long. With two core straps across
+each of them the east one dropped 0.531% (run P8), so the ORT macros have M5 straps of their own every
+2.16 um, four a macro, which brought the slice's worst static drop to 0.45% (run P9).
