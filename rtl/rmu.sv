@@ -247,6 +247,7 @@ module rmu
   logic                    error_write_push;
   logic [SLICES-1:0]       req_read_credit;
   logic [SLICES-1:0]       req_write_credit;
+  logic [SLICES-1:0]       req_atomic_credit;
 
   logic error_read_answered;
   logic error_write_answered;
@@ -274,6 +275,7 @@ module rmu
     .error_write_credit (error_write_answered),
     .slice_read_credit  (req_read_credit),
     .slice_write_credit (req_write_credit),
+    .slice_atomic_credit (req_atomic_credit),
     .req_valid          (req_valid),
     .req_kind           (req_kind),
     .req_mergeable      (req_mergeable),
@@ -398,11 +400,30 @@ module rmu
   logic [SEQ_WIDTH-1:0]  bcand_seq [SLICES];
   logic [1:0]            bcand_resp [SLICES];
   logic [SLICES-1:0]     bcand_grant;
+  logic [SLICES-1:0]     atomic_b_valid;
+  logic [ID_WIDTH-1:0]   atomic_b_id [SLICES];
+  logic [1:0]            atomic_b_resp [SLICES];
+  logic                  atomic_bus_valid;
+  logic [ID_WIDTH-1:0]   atomic_bus_id;
+  logic [1:0]            atomic_bus_resp;
   logic                  read_dequeue;
   logic                  write_dequeue;
   logic                  response_valid;
   logic [ID_WIDTH-1:0]   response_id;
   logic [1:0]            response_resp;
+
+  // atomic B bus: at most one slice sends in a cycle, because the distributor
+  // sends one response a cycle, and the others drive zero
+  always_comb begin
+    atomic_bus_id = '0;
+    atomic_bus_resp = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      atomic_bus_id = atomic_bus_id | atomic_b_id[s];
+      atomic_bus_resp = atomic_bus_resp | atomic_b_resp[s];
+    end
+  end
+
+  assign atomic_bus_valid = atomic_b_valid != '0;
 
   rmu_return_arbiter #(
     .READ_ROOM  (R_DEPTH),
@@ -420,6 +441,9 @@ module rmu
     .bcand_seq           (bcand_seq),
     .bcand_resp          (bcand_resp),
     .bcand_grant         (bcand_grant),
+    .atomic_b_valid      (atomic_bus_valid),
+    .atomic_b_id         (atomic_bus_id),
+    .atomic_b_resp       (atomic_bus_resp),
     .error_read_valid    (error_read_valid),
     .error_read_id       (error_read_id),
     .error_read_seq      (error_read_seq),
@@ -536,6 +560,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[0]),
     .req_write_credit    (req_write_credit[0]),
+    .req_atomic_credit   (req_atomic_credit[0]),
     .egr_request         (egr_request[0]),
     .egr_grant           (egr_grant[0]),
     .egr_valid           (egr_valid[0]),
@@ -555,6 +580,9 @@ module rmu
     .bcand_seq           (bcand_seq[0]),
     .bcand_resp          (bcand_resp[0]),
     .bcand_grant         (bcand_grant[0]),
+    .atomic_b_valid      (atomic_b_valid[0]),
+    .atomic_b_id         (atomic_b_id[0]),
+    .atomic_b_resp       (atomic_b_resp[0]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -586,6 +614,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[1]),
     .req_write_credit    (req_write_credit[1]),
+    .req_atomic_credit   (req_atomic_credit[1]),
     .egr_request         (egr_request[1]),
     .egr_grant           (egr_grant[1]),
     .egr_valid           (egr_valid[1]),
@@ -605,6 +634,9 @@ module rmu
     .bcand_seq           (bcand_seq[1]),
     .bcand_resp          (bcand_resp[1]),
     .bcand_grant         (bcand_grant[1]),
+    .atomic_b_valid      (atomic_b_valid[1]),
+    .atomic_b_id         (atomic_b_id[1]),
+    .atomic_b_resp       (atomic_b_resp[1]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -636,6 +668,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[2]),
     .req_write_credit    (req_write_credit[2]),
+    .req_atomic_credit   (req_atomic_credit[2]),
     .egr_request         (egr_request[2]),
     .egr_grant           (egr_grant[2]),
     .egr_valid           (egr_valid[2]),
@@ -655,6 +688,9 @@ module rmu
     .bcand_seq           (bcand_seq[2]),
     .bcand_resp          (bcand_resp[2]),
     .bcand_grant         (bcand_grant[2]),
+    .atomic_b_valid      (atomic_b_valid[2]),
+    .atomic_b_id         (atomic_b_id[2]),
+    .atomic_b_resp       (atomic_b_resp[2]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -686,6 +722,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[3]),
     .req_write_credit    (req_write_credit[3]),
+    .req_atomic_credit   (req_atomic_credit[3]),
     .egr_request         (egr_request[3]),
     .egr_grant           (egr_grant[3]),
     .egr_valid           (egr_valid[3]),
@@ -705,6 +742,9 @@ module rmu
     .bcand_seq           (bcand_seq[3]),
     .bcand_resp          (bcand_resp[3]),
     .bcand_grant         (bcand_grant[3]),
+    .atomic_b_valid      (atomic_b_valid[3]),
+    .atomic_b_id         (atomic_b_id[3]),
+    .atomic_b_resp       (atomic_b_resp[3]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -736,6 +776,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[4]),
     .req_write_credit    (req_write_credit[4]),
+    .req_atomic_credit   (req_atomic_credit[4]),
     .egr_request         (egr_request[4]),
     .egr_grant           (egr_grant[4]),
     .egr_valid           (egr_valid[4]),
@@ -755,6 +796,9 @@ module rmu
     .bcand_seq           (bcand_seq[4]),
     .bcand_resp          (bcand_resp[4]),
     .bcand_grant         (bcand_grant[4]),
+    .atomic_b_valid      (atomic_b_valid[4]),
+    .atomic_b_id         (atomic_b_id[4]),
+    .atomic_b_resp       (atomic_b_resp[4]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -786,6 +830,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[5]),
     .req_write_credit    (req_write_credit[5]),
+    .req_atomic_credit   (req_atomic_credit[5]),
     .egr_request         (egr_request[5]),
     .egr_grant           (egr_grant[5]),
     .egr_valid           (egr_valid[5]),
@@ -805,6 +850,9 @@ module rmu
     .bcand_seq           (bcand_seq[5]),
     .bcand_resp          (bcand_resp[5]),
     .bcand_grant         (bcand_grant[5]),
+    .atomic_b_valid      (atomic_b_valid[5]),
+    .atomic_b_id         (atomic_b_id[5]),
+    .atomic_b_resp       (atomic_b_resp[5]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -836,6 +884,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[6]),
     .req_write_credit    (req_write_credit[6]),
+    .req_atomic_credit   (req_atomic_credit[6]),
     .egr_request         (egr_request[6]),
     .egr_grant           (egr_grant[6]),
     .egr_valid           (egr_valid[6]),
@@ -855,6 +904,9 @@ module rmu
     .bcand_seq           (bcand_seq[6]),
     .bcand_resp          (bcand_resp[6]),
     .bcand_grant         (bcand_grant[6]),
+    .atomic_b_valid      (atomic_b_valid[6]),
+    .atomic_b_id         (atomic_b_id[6]),
+    .atomic_b_resp       (atomic_b_resp[6]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),
@@ -886,6 +938,7 @@ module rmu
     .req_mask            (req_mask),
     .req_read_credit     (req_read_credit[7]),
     .req_write_credit    (req_write_credit[7]),
+    .req_atomic_credit   (req_atomic_credit[7]),
     .egr_request         (egr_request[7]),
     .egr_grant           (egr_grant[7]),
     .egr_valid           (egr_valid[7]),
@@ -905,6 +958,9 @@ module rmu
     .bcand_seq           (bcand_seq[7]),
     .bcand_resp          (bcand_resp[7]),
     .bcand_grant         (bcand_grant[7]),
+    .atomic_b_valid      (atomic_b_valid[7]),
+    .atomic_b_id         (atomic_b_id[7]),
+    .atomic_b_resp       (atomic_b_resp[7]),
     .advance_read_valid  (advance_read_valid),
     .advance_read_id     (advance_read_id),
     .advance_write_valid (advance_write_valid),

@@ -3,7 +3,8 @@
 // that number. The grants are registered here, in the strip, and each slice acts
 // on them without a pin register of its own. Each grant is also registered as an
 // advance, which is broadcast, forwarded into the next compare, and steps the
-// table a cycle later.
+// table a cycle later. The B of an atomic that returns data waits here in a
+// register of its ID, from the arrival of its response until its grant.
 module rmu_return_arbiter
   import rmu_pkg::*;
 #(
@@ -26,6 +27,11 @@ module rmu_return_arbiter
   input  logic [SEQ_WIDTH-1:0] bcand_seq [SLICES],
   input  logic [1:0]           bcand_resp [SLICES],
   output logic [SLICES-1:0]    bcand_grant,
+
+  // B of an atomic with data, from the slices' OR bus
+  input  logic                 atomic_b_valid,
+  input  logic [ID_WIDTH-1:0]  atomic_b_id,
+  input  logic [1:0]           atomic_b_resp,
 
   // error responder
   input  logic                 error_read_valid,
@@ -56,6 +62,8 @@ module rmu_return_arbiter
 
   localparam int SOURCES = SLICES + 1;
   localparam int ERROR = SLICES;
+  localparam int WRITE_SOURCES = SLICES + 2;
+  localparam int ATOMIC = SLICES + 1;
 
   logic [SEQ_WIDTH-1:0] next_read [ID_COUNT];
   logic [SEQ_WIDTH-1:0] next_write [ID_COUNT];
@@ -63,9 +71,9 @@ module rmu_return_arbiter
   // all sources in one list, the error responder last
   logic [ID_WIDTH-1:0]  read_id [SOURCES];
   logic [SEQ_WIDTH-1:0] read_seq [SOURCES];
-  logic [ID_WIDTH-1:0]  write_id [SOURCES];
+  logic [ID_WIDTH-1:0]  write_id [WRITE_SOURCES];
   logic [SEQ_WIDTH-1:0] write_seq [SOURCES];
-  logic [1:0]           write_resp [SOURCES];
+  logic [1:0]           write_resp [WRITE_SOURCES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_source
     assign read_id[s] = rcand_id[s];
@@ -167,15 +175,90 @@ module rmu_return_arbiter
 
   assign error_read_grant = read_grant[ERROR];
 
+  // atomic B registers
+  // An atomic is fenced, so when its response arrives no other write of its ID
+  // is live and its number is the ID's next write number. The register keeps no
+  // number and its B may be granted at once. AXI5 allows one atomic per ID, and
+  // the fence holds a second one until this B is granted.
+  logic                atomic_bus_valid;
+  logic [ID_WIDTH-1:0] atomic_bus_id;
+  logic [1:0]          atomic_bus_resp;
+  logic [ID_COUNT-1:0] atomic_pending;
+  logic [1:0]          atomic_resp [ID_COUNT];
+  logic [ID_COUNT-1:0] atomic_pick;
+  logic [ID_WIDTH-1:0] atomic_pick_id;
+  logic [1:0]          atomic_pick_resp;
+  logic                atomic_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atomic_bus_valid <= 1'b0;
+    end else begin
+      atomic_bus_valid <= atomic_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    atomic_bus_id <= atomic_b_id;
+    atomic_bus_resp <= atomic_b_resp;
+  end
+
+  // lowest ID first
+  always_comb begin
+    atomic_pick = '0;
+    atomic_pick_id = '0;
+    atomic_pick_resp = '0;
+    for (int i = ID_COUNT - 1; i >= 0; i--) begin
+      if (atomic_pending[i]) begin
+        atomic_pick = '0;
+        atomic_pick[i] = 1'b1;
+        atomic_pick_id = ID_WIDTH'(i);
+        atomic_pick_resp = atomic_resp[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ID_COUNT; i++) begin : g_atomic
+    logic arriving;
+
+    assign arriving = atomic_bus_valid && atomic_bus_id == ID_WIDTH'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        atomic_pending[i] <= 1'b0;
+      end else begin
+        atomic_pending[i] <= arriving || (atomic_pending[i] && !(atomic_granted && atomic_pick[i]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arriving) begin
+        atomic_resp[i] <= atomic_bus_resp;
+      end
+    end
+  end
+
+  // a second atomic B of one ID never arrives while the first waits
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && atomic_bus_valid) begin
+      assert (!atomic_pending[atomic_bus_id]);
+    end
+  end
+
+  assign write_id[ATOMIC] = atomic_pick_id;
+  assign write_resp[ATOMIC] = atomic_pick_resp;
+
   // B grant
-  logic [1:0]         write_room;
-  logic [SOURCES-1:0] write_request;
-  logic [SOURCES-1:0] write_grant;
+  logic [1:0]               write_room;
+  logic [WRITE_SOURCES-1:0] write_request;
+  logic [WRITE_SOURCES-1:0] write_grant;
 
   assign write_request[SLICES-1:0] = bcand_valid & write_match[SLICES-1:0];
   assign write_request[ERROR] = error_write_valid && write_match[ERROR];
+  assign write_request[ATOMIC] = atomic_pending != '0;
+  assign atomic_granted = write_grant[ATOMIC];
 
-  rmu_round_robin #(.WIDTH(SOURCES)) u_write_pick (
+  rmu_round_robin #(.WIDTH(WRITE_SOURCES)) u_write_pick (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (write_request),
@@ -199,6 +282,8 @@ module rmu_return_arbiter
     write_granted_resp = '0;
     for (int s = 0; s < SOURCES; s++) begin
       read_granted_id = read_granted_id | (read_grant[s] ? read_id[s] : '0);
+    end
+    for (int s = 0; s < WRITE_SOURCES; s++) begin
       write_granted_id = write_granted_id | (write_grant[s] ? write_id[s] : '0);
       write_granted_resp = write_granted_resp | (write_grant[s] ? write_resp[s] : '0);
     end

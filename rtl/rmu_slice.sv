@@ -1,8 +1,10 @@
 // Slice partition of the RMU, one of eight, interleaved by line address.
-// Requests from steering wait in a read and a write queue, take a tag, and leave as link words
-// through the egress word register; partial writes may first merge in the combine buffer. Responses
-// are written to the ROB by tag, and the return state offers the nearest ready line and write
-// response to the return arbiter, sending a granted line onto the R bus three cycles later.
+// Requests from steering wait in a read queue, a write queue and a one-entry atomic register, take a
+// tag, and leave as link words through the egress word register; partial writes may first merge in
+// the combine buffer. Responses are written to the ROB by tag, and the return state offers the
+// nearest ready line and write response to the return arbiter, sending a granted line onto the R bus
+// three cycles later. The B of an atomic that returns data leaves for the return arbiter as soon as
+// its response arrives, so that its tag holds only the R.
 module rmu_slice
   import rmu_pkg::*;
 (
@@ -29,6 +31,7 @@ module rmu_slice
   input  logic [STRB_WIDTH-1:0]         req_mask,
   output logic                          req_read_credit,
   output logic                          req_write_credit,
+  output logic                          req_atomic_credit,
 
   // link egress (north)
   output logic                          egr_request,
@@ -54,6 +57,9 @@ module rmu_slice
   output logic [SEQ_WIDTH-1:0]          bcand_seq,
   output logic [1:0]                    bcand_resp,
   input  logic                          bcand_grant,
+  output logic                          atomic_b_valid,
+  output logic [ID_WIDTH-1:0]           atomic_b_id,
+  output logic [1:0]                    atomic_b_resp,
 
   // next-return advances, broadcast to every slice (south)
   input  logic                          advance_read_valid,
@@ -151,8 +157,16 @@ module rmu_slice
   end
 
   // request queues
+  // An atomic that returns data (AWATOMIC[5] set) has a register of its own, so that it never waits
+  // behind a write that waits for a tag. AtomicStore travels in the write queue.
   localparam int READ_ENTRY_WIDTH = LINE_WIDTH + ID_WIDTH + SEQ_WIDTH + STRB_WIDTH;
   localparam int WRITE_ENTRY_WIDTH = 2 + LINE_WIDTH + ID_WIDTH + SEQ_WIDTH + 6 + 1 + DATA_WIDTH + STRB_WIDTH;
+  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_LINE_LSB = WRITE_ENTRY_WIDTH - 2 - LINE_WIDTH;
+
+  logic request_fetch;
+
+  assign request_fetch = request_kind == KIND_ATOMIC && request_atomic[5];
 
   logic                         read_valid;
   logic [LINE_WIDTH-1:0]        read_line;
@@ -160,6 +174,7 @@ module rmu_slice
   logic [SEQ_WIDTH-1:0]         read_seq;
   logic [STRB_WIDTH-1:0]        read_mask;
   logic                         read_go;
+  logic                         write_queued;
   logic                         write_valid;
   logic                         write_atomic;
   logic                         write_mergeable;
@@ -172,6 +187,9 @@ module rmu_slice
   logic [STRB_WIDTH-1:0]        write_mask;
   logic                         write_join;
   logic                         write_go;
+  logic [WRITE_QUEUE_DEPTH-1:0][WRITE_ENTRY_WIDTH-1:0] write_entry;
+  logic [2:0]                   write_count;
+  logic                         write_pop;
 
   rmu_slice_queue #(.WIDTH(READ_ENTRY_WIDTH)) u_read_queue (
     .clk       (clk),
@@ -181,26 +199,94 @@ module rmu_slice
     .out_valid (read_valid),
     .out_data  ({read_line, read_id, read_seq, read_mask}),
     .take      (read_go),
-    .credit    (req_read_credit)
+    .credit    (req_read_credit),
+    .entry     (),
+    .count     ()
   );
 
-  rmu_slice_queue #(.WIDTH(WRITE_ENTRY_WIDTH)) u_write_queue (
+  rmu_slice_queue #(.WIDTH(WRITE_ENTRY_WIDTH), .DEPTH(WRITE_QUEUE_DEPTH)) u_write_queue (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (request_valid && request_kind != KIND_READ),
+    .in_valid  (request_valid && request_kind != KIND_READ && !request_fetch),
     .in_data   ({request_kind == KIND_ATOMIC, request_mergeable, request_line, request_id, request_seq,
                  request_atomic, request_compare_upper, request_data, request_mask}),
-    .out_valid (write_valid),
+    .out_valid (write_queued),
     .out_data  ({write_atomic, write_mergeable, write_line, write_id, write_seq,
                  write_operation, write_compare_upper, write_data, write_mask}),
     .take      (write_join || write_go),
-    .credit    (req_write_credit)
+    .credit    (req_write_credit),
+    .entry     (write_entry),
+    .count     (write_count)
   );
+
+  // atomic register
+  // The atomic still reaches the link in AW order with the writes to its line. When it arrives it
+  // notes which queued writes share its line, and it waits until those have left the queue and
+  // every combine entry of its line has been sent. Once nothing older of its line is queued, the
+  // head of the write queue waits behind it, so that no younger write overtakes it.
+  logic                          atomic_valid;
+  logic                          atomic_push;
+  logic                          atomic_go;
+  logic                          atomic_first;
+  logic                          atomic_blocked;
+  logic [LINE_WIDTH-1:0]         atomic_line;
+  logic [ID_WIDTH-1:0]           atomic_id;
+  logic [5:0]                    atomic_operation;
+  logic                          atomic_compare_upper;
+  logic [DATA_WIDTH-1:0]         atomic_data;
+  logic [STRB_WIDTH-1:0]         atomic_mask;
+  logic [WRITE_QUEUE_DEPTH-1:0]  atomic_ahead;
+  logic [WRITE_QUEUE_DEPTH-1:0]  same_line;
+
+  assign atomic_push = request_valid && request_fetch;
+  assign write_pop = (write_join || write_go) && write_count != 3'd0;
+
+  // Every line of this slice has the same low bits, the slice index, so they are not compared.
+  for (genvar index = 0; index < WRITE_QUEUE_DEPTH; index++) begin : g_same_line
+    assign same_line[index] = (write_count > 3'(index))
+      && (write_entry[index][WRITE_LINE_LSB + SLICE_WIDTH +: LINE_WIDTH - SLICE_WIDTH]
+          == request_line[LINE_WIDTH-1:SLICE_WIDTH]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      atomic_valid <= 1'b0;
+      req_atomic_credit <= 1'b0;
+    end
+    else begin
+      atomic_valid <= atomic_push || (atomic_valid && !atomic_go);
+      req_atomic_credit <= atomic_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (atomic_push) begin
+      atomic_ahead <= write_pop ? same_line >> 1 : same_line;
+    end
+    else if (write_pop) begin
+      atomic_ahead <= atomic_ahead >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (atomic_push) begin
+      atomic_line <= request_line;
+      atomic_id <= request_id;
+      atomic_operation <= request_atomic;
+      atomic_compare_upper <= request_compare_upper;
+      atomic_data <= request_data;
+      atomic_mask <= request_mask;
+    end
+  end
+
+  assign atomic_first = atomic_valid && atomic_ahead == '0;
+  assign write_valid = write_queued && !atomic_first;
 
   // tags
   logic [TAG_WIDTH-1:0] tag;
   logic                 read_allowed;
   logic                 write_allowed;
+  logic                 atomic_allowed;
   logic                 allocate;
   logic                 allocate_write;
   logic                 read_free;
@@ -216,6 +302,7 @@ module rmu_slice
     .tag            (tag),
     .read_allowed   (read_allowed),
     .write_allowed  (write_allowed),
+    .atomic_allowed (atomic_allowed),
     .read_free      (read_free),
     .read_free_tag  (read_free_tag),
     .write_free     (b_free),
@@ -251,6 +338,9 @@ module rmu_slice
     .write_wants_word (write_wants_word),
     .write_go         (write_go),
     .tag              (tag),
+    .atomic_first     (atomic_first),
+    .atomic_line      (atomic_line[LINE_WIDTH-1:SLICE_WIDTH]),
+    .atomic_blocked   (atomic_blocked),
     .send_request     (send_request),
     .send_grant       (send_grant),
     .send_tag         (send_tag),
@@ -298,6 +388,16 @@ module rmu_slice
     .write_wants_tag     (write_wants_tag),
     .write_wants_word    (write_wants_word),
     .write_go            (write_go),
+    .atomic_allowed      (atomic_allowed),
+    .atomic_first        (atomic_first),
+    .atomic_blocked      (atomic_blocked),
+    .atomic_line         (atomic_line),
+    .atomic_id           (atomic_id),
+    .atomic_operation    (atomic_operation),
+    .atomic_compare_upper (atomic_compare_upper),
+    .atomic_data         (atomic_data),
+    .atomic_mask         (atomic_mask),
+    .atomic_go           (atomic_go),
     .send_request        (send_request),
     .send_grant          (send_grant),
     .send_tag            (send_tag),
@@ -332,7 +432,6 @@ module rmu_slice
   logic [TAG_WIDTH-1:0]   read_tag;
   logic [ID_WIDTH-1:0]    read_return_id;
   logic [1:0]             read_status;
-  logic                   read_frees;
   logic                   mask_read;
   logic [TAG_WIDTH-1:0]   mask_tag;
   logic [MASK_WIDTH-1:0]  mask_data;
@@ -355,7 +454,6 @@ module rmu_slice
     .read_tag         (read_tag),
     .read_id          (read_return_id),
     .read_status      (read_status),
-    .read_frees       (read_frees),
     .mask_read        (mask_read),
     .mask_tag         (mask_tag),
     .mask_data        (mask_data),
@@ -420,11 +518,13 @@ module rmu_slice
     .bcand_id            (bcand_id),
     .bcand_seq           (bcand_seq),
     .bcand_resp          (bcand_resp),
+    .atomic_b_valid      (atomic_b_valid),
+    .atomic_b_id         (atomic_b_id),
+    .atomic_b_resp       (atomic_b_resp),
     .read_start          (read_start),
     .read_tag            (read_tag),
     .read_id             (read_return_id),
     .read_status         (read_status),
-    .read_frees          (read_frees),
     .b_free              (b_free),
     .b_free_tag          (b_free_tag)
   );

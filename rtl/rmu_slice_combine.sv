@@ -2,7 +2,8 @@
 // Partial writes of one ID with consecutive write numbers collect in an open entry per line. An
 // entry takes its tag when it opens, closes when the window runs out, the mask fills, it holds 32
 // writes, a new line needs it, or a write to its line cannot join; a closed entry waits for the
-// egress word register. The head of the write queue is decided here: join, open, or go direct.
+// egress word register. The head of the write queue is decided here: join, open, or go direct. A
+// waiting atomic closes the entries of its line and waits until they have been sent.
 module rmu_slice_combine
   import rmu_pkg::*;
 (
@@ -23,6 +24,11 @@ module rmu_slice_combine
   output logic                          write_wants_word,
   input  logic                          write_go,
   input  logic [TAG_WIDTH-1:0]          tag,
+
+  // atomic with nothing older of its line left in the write queue
+  input  logic                          atomic_first,
+  input  logic [LINE_WIDTH-1:SLICE_WIDTH] atomic_line,
+  output logic                          atomic_blocked,
 
   // a closed entry to send
   output logic                          send_request,
@@ -75,6 +81,16 @@ module rmu_slice_combine
     end
     assign oldest[entry] = open[entry] && !(|open_older);
   end
+
+  // entries of the atomic's line; the low bits of every line are the slice index
+  logic [ENTRIES-1:0] atomic_hit;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_atomic
+    assign atomic_hit[entry] = busy[entry]
+      && (entry_line[entry][LINE_WIDTH-1:SLICE_WIDTH] == atomic_line);
+  end
+
+  assign atomic_blocked = |atomic_hit;
 
   assign any_line_hit = |line_hit;
   assign any_vacant = !(&busy);
@@ -141,6 +157,7 @@ module rmu_slice_combine
     logic                  close_full;
     logic                  close_conflict;
     logic                  close_needed;
+    logic                  close_atomic;
 
     assign opening = write_open && write_go && vacant_first[entry];
     assign joining = write_valid && join_hit[entry];
@@ -154,6 +171,7 @@ module rmu_slice_combine
     assign close_full = joining && ((&merged_mask) || entry_merge[entry] == MERGE_COUNT_WIDTH'(MERGE_LIMIT - 2));
     assign close_conflict = write_valid && line_hit[entry] && open[entry] && !join_hit[entry];
     assign close_needed = write_valid && merge_allowed && !any_line_hit && all_open && oldest[entry];
+    assign close_atomic = atomic_first && atomic_hit[entry];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -168,7 +186,7 @@ module rmu_slice_combine
         if (send_grant && send_pick[entry]) begin
           busy[entry] <= 1'b0;
         end
-        if (close_timer || close_full || close_conflict || close_needed) begin
+        if (close_timer || close_full || close_conflict || close_needed || close_atomic) begin
           open[entry] <= 1'b0;
         end
       end

@@ -1,8 +1,9 @@
 // Issue and egress of the slice.
 // Each cycle at most one link word is built into the word register: a closed combine entry first,
-// else a read or a direct write, taking turns when both wait. The word register raises egr_request
-// and goes out on the egress bus in the cycle after egr_grant. The ORT row and the tag's class are
-// written in the cycle after the word is built.
+// else a read or a direct request, taking turns when both wait. The direct request is the waiting
+// atomic, which holds back the write queue, or else the head of the write queue. The word register
+// raises egr_request and goes out on the egress bus in the cycle after egr_grant. The ORT row and
+// the tag's class are written in the cycle after the word is built.
 module rmu_slice_egress
   import rmu_pkg::*;
 (
@@ -37,6 +38,18 @@ module rmu_slice_egress
   input  logic                          write_wants_tag,
   input  logic                          write_wants_word,
   output logic                          write_go,
+
+  // atomic register
+  input  logic                          atomic_allowed,
+  input  logic                          atomic_first,
+  input  logic                          atomic_blocked,
+  input  logic [LINE_WIDTH-1:0]         atomic_line,
+  input  logic [ID_WIDTH-1:0]           atomic_id,
+  input  logic [5:0]                    atomic_operation,
+  input  logic                          atomic_compare_upper,
+  input  logic [DATA_WIDTH-1:0]         atomic_data,
+  input  logic [STRB_WIDTH-1:0]         atomic_mask,
+  output logic                          atomic_go,
 
   // closed combine entry
   input  logic                          send_request,
@@ -84,18 +97,24 @@ module rmu_slice_egress
   logic word_open;
   logic read_ready;
   logic write_ready;
+  logic atomic_ready;
+  logic direct_ready;
   logic load_word;
 
+  // The write queue offers nothing while the atomic waits, so the two direct requests never meet.
   assign word_free = !word_valid || egr_grant;
   assign send_grant = word_free && send_request;
   assign word_open = word_free && !send_request;
   assign read_ready = read_valid && read_allowed && word_open;
   assign write_ready = write_wants_tag && write_allowed && (!write_wants_word || word_open);
-  assign read_go = read_ready && (!write_ready || prefer_read);
+  assign atomic_ready = atomic_first && !atomic_blocked && atomic_allowed && word_open;
+  assign direct_ready = write_ready || atomic_ready;
+  assign read_go = read_ready && (!direct_ready || prefer_read);
   assign write_go = write_ready && (!read_ready || !prefer_read);
-  assign allocate = read_go || write_go;
+  assign atomic_go = atomic_ready && (!read_ready || !prefer_read);
+  assign allocate = read_go || write_go || atomic_go;
   assign allocate_write = write_go;
-  assign load_word = send_grant || read_go || (write_go && write_wants_word);
+  assign load_word = send_grant || read_go || atomic_go || (write_go && write_wants_word);
 
   // next word
   logic [HEADER_WIDTH-1:0]      header_next;
@@ -125,20 +144,21 @@ module rmu_slice_egress
       seq_next = read_seq;
       merge_next = '0;
     end
+    else if (atomic_first) begin
+      header_next = {3'b000, atomic_compare_upper, atomic_operation, OPCODE_ATOMIC, atomic_line, slice_id, tag};
+      payload_next = atomic_data;
+      mask_next = atomic_mask;
+      class_next = CLASS_FETCH;
+      id_next = atomic_id;
+      seq_next = '0;
+      merge_next = '0;
+    end
     else begin
       header_next = {3'b000, write_compare_upper, write_operation, write_atomic ? OPCODE_ATOMIC : OPCODE_WRITE,
                      write_line, slice_id, tag};
       payload_next = write_data;
       mask_next = write_mask;
-      if (!write_atomic) begin
-        class_next = CLASS_WRITE;
-      end
-      else if (write_operation[5]) begin
-        class_next = CLASS_FETCH;
-      end
-      else begin
-        class_next = CLASS_STORE;
-      end
+      class_next = write_atomic ? CLASS_STORE : CLASS_WRITE;
       id_next = write_id;
       seq_next = write_seq;
       merge_next = '0;
@@ -159,7 +179,7 @@ module rmu_slice_egress
       egr_request <= load_word || (word_valid && !egr_grant);
       egr_valid <= egr_grant;
       issue_valid <= load_word;
-      if (read_ready && write_ready) begin
+      if (read_ready && direct_ready) begin
         prefer_read <= !prefer_read;
       end
     end

@@ -1,22 +1,23 @@
 // Request queue of four entries with a bypass when empty; a credit pulse for each request taken
 module rmu_slice_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             in_valid,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             take,
-  output logic             credit
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic                        in_valid,
+  input  logic [WIDTH-1:0]            in_data,
+  output logic                        out_valid,
+  output logic [WIDTH-1:0]            out_data,
+  input  logic                        take,
+  output logic                        credit,
+
+  // entries held, head first
+  output logic [DEPTH-1:0][WIDTH-1:0] entry,
+  output logic [2:0]                  count
 );
 
-  localparam int DEPTH = 4;
-
   // The head always sits in entry 0, so that the output is one 2:1 multiplexer behind flops.
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [2:0]                  count;
   logic [2:0]                  count_next;
   logic [2:0]                  write_index;
   logic                        empty;

@@ -31,7 +31,6 @@ module rmu_slice_response
   input  logic [TAG_WIDTH-1:0]   read_tag,
   input  logic [ID_WIDTH-1:0]    read_id,
   input  logic [1:0]             read_status,
-  input  logic                   read_frees,
 
   // byte mask of the line from the ORT
   output logic                   mask_read,
@@ -99,7 +98,6 @@ module rmu_slice_response
   logic [TAG_WIDTH-1:0]  s1_tag;
   logic [ID_WIDTH-1:0]   s1_id;
   logic [1:0]            s1_status;
-  logic                  s1_frees;
   logic                  port_read;
   logic                  write_now;
   logic [TAG_WIDTH-1:0]  write_tag;
@@ -234,7 +232,6 @@ module rmu_slice_response
     s1_tag <= read_tag;
     s1_id <= read_id;
     s1_status <= read_status;
-    s1_frees <= read_frees;
     s2_id <= s1_id;
     s2_status <= s1_status;
     if (s1_valid) begin
@@ -244,7 +241,7 @@ module rmu_slice_response
 
   assign mask_read = s1_valid;
   assign mask_tag = s1_tag;
-  assign read_free = s1_valid && s1_frees;
+  assign read_free = s1_valid;
   assign read_free_tag = s1_tag;
 
   // lanes outside the mask, and every lane when idle, are zero

@@ -5,7 +5,8 @@
 // computed once at arrival and then moved by the advance broadcasts, so that no tag compares its
 // number against the 32 copies. Every cycle the R and B candidate registers are reloaded with the
 // nearest ready tag. The grant pins come late, so the choice leaves out the tag shown in the last
-// cycle, and the pin only decides at the end whether that tag may be shown again.
+// cycle, and the pin only decides at the end whether that tag may be shown again. The B of an atomic
+// with data is not kept here: it goes out on the atomic B pins when the response arrives.
 module rmu_slice_return
   import rmu_pkg::*;
 (
@@ -50,12 +51,16 @@ module rmu_slice_return
   output logic [SEQ_WIDTH-1:0]          bcand_seq,
   output logic [1:0]                    bcand_resp,
 
+  // B of an atomic with data, for its register beside the return arbiter
+  output logic                          atomic_b_valid,
+  output logic [ID_WIDTH-1:0]           atomic_b_id,
+  output logic [1:0]                    atomic_b_resp,
+
   // granted R line to the ROB read
   output logic                          read_start,
   output logic [TAG_WIDTH-1:0]          read_tag,
   output logic [ID_WIDTH-1:0]           read_id,
   output logic [1:0]                    read_status,
-  output logic                          read_frees,
 
   // tag freed by its last B
   output logic                          b_free,
@@ -130,6 +135,25 @@ module rmu_slice_return
     else begin
       arrived_valid <= arrival_valid;
     end
+  end
+
+  // atomic B pins, zero unless sending
+  logic arrival_fetch;
+
+  assign arrival_fetch = arrival_valid && arrival_class == CLASS_FETCH;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      atomic_b_valid <= 1'b0;
+    end
+    else begin
+      atomic_b_valid <= arrival_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    atomic_b_id <= arrival_id & {ID_WIDTH{arrival_fetch}};
+    atomic_b_resp <= arrival_status & {2{arrival_fetch}};
   end
 
   // The local copy of the arriving tag's ID is looked up from the response register, a cycle
@@ -308,9 +332,6 @@ module rmu_slice_return
           r_ready[tag] <= 1'b0;
         end
         if (arrived_here && (tag_class[tag] == CLASS_WRITE || tag_class[tag] == CLASS_STORE)) begin
-          b_ready[tag] <= 1'b1;
-        end
-        else if (r_granted_here && tag_fetch[tag]) begin
           b_ready[tag] <= 1'b1;
         end
         else if (b_granted_here && b_last) begin
@@ -546,12 +567,11 @@ module rmu_slice_return
     b_shown_merge <= b_cand_merge;
   end
 
-  // R grant starts the ROB read; a read's tag is freed when its line has left the ROB
+  // R grant starts the ROB read; the tag is freed when its line has left the ROB
   assign read_start = rcand_grant;
   assign read_tag = r_shown_tag;
   assign read_id = r_shown_id;
   assign read_status = r_shown_status;
-  assign read_frees = !r_shown_unordered;
 
   assign b_free = bcand_grant && b_last;
   assign b_free_tag = b_shown_tag;

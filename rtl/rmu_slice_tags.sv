@@ -11,8 +11,9 @@ module rmu_slice_tags
   output logic [TAG_WIDTH-1:0]  tag,
   output logic                  read_allowed,
   output logic                  write_allowed,
+  output logic                  atomic_allowed,
 
-  // frees: a read whose line left the ROB, a write or atomic at its last B
+  // frees: a read or an atomic with data whose line left the ROB, a write or AtomicStore at its last B
   input  logic                  read_free,
   input  logic [TAG_WIDTH-1:0]  read_free_tag,
   input  logic                  write_free,
@@ -115,8 +116,10 @@ module rmu_slice_tags
     end
   end
 
-  // a read may take the last free tag only while a write holds one, and the reverse
+  // A read may take the last free tag only while a write holds one, and the reverse. An atomic with
+  // data counts as a read and may take any tag, because its B does not stay in the tag.
   assign read_allowed = any_free && (two_free || write_holds);
   assign write_allowed = any_free && (two_free || read_holds);
+  assign atomic_allowed = any_free;
 
 endmodule

@@ -34,6 +34,7 @@ module rmu_steering
   input  logic                           error_write_credit,
   input  logic [SLICES-1:0]              slice_read_credit,
   input  logic [SLICES-1:0]              slice_write_credit,
+  input  logic [SLICES-1:0]              slice_atomic_credit,
 
   // steering register
   output logic [SLICES-1:0]              req_valid,
@@ -81,6 +82,13 @@ module rmu_steering
   assign {write_error, write_kind, write_mergeable, write_compare_upper, write_atomic, write_line,
           write_strobe, write_data} = write_payload;
 
+  // an atomic that returns data goes to the slice's atomic register
+  logic write_fetch;
+  logic req_fetch;
+
+  assign write_fetch = write_kind == KIND_ATOMIC && write_atomic[5];
+  assign req_fetch = req_kind == KIND_ATOMIC && req_atomic[5];
+
   // slice credits
   logic [2:0]        read_credit [SLICES];
   logic [2:0]        write_credit [SLICES];
@@ -88,27 +96,37 @@ module rmu_steering
   logic [SLICES-1:0] write_credit_pulse;
   logic [SLICES-1:0] read_free;
   logic [SLICES-1:0] write_free;
+  logic [SLICES-1:0] atomic_credit;
+  logic [SLICES-1:0] atomic_credit_pulse;
+  logic [SLICES-1:0] atomic_free;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     logic issued_read;
     logic issued_write;
+    logic issued_atomic;
 
     assign issued_read = req_valid[s] && req_kind == KIND_READ;
-    assign issued_write = req_valid[s] && req_kind != KIND_READ;
+    assign issued_write = req_valid[s] && req_kind != KIND_READ && !req_fetch;
+    assign issued_atomic = req_valid[s] && req_fetch;
     assign read_free[s] = read_credit[s] > 3'd1 || (read_credit[s] == 3'd1 && !issued_read);
     assign write_free[s] = write_credit[s] > 3'd1 || (write_credit[s] == 3'd1 && !issued_write);
+    assign atomic_free[s] = atomic_credit[s] && !issued_atomic;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_credit[s] <= 3'(QUEUE_CREDITS);
         write_credit[s] <= 3'(QUEUE_CREDITS);
+        atomic_credit[s] <= 1'b1;
         read_credit_pulse[s] <= 1'b0;
         write_credit_pulse[s] <= 1'b0;
+        atomic_credit_pulse[s] <= 1'b0;
       end else begin
         read_credit[s] <= read_credit[s] - 3'(issued_read) + 3'(read_credit_pulse[s]);
         write_credit[s] <= write_credit[s] - 3'(issued_write) + 3'(write_credit_pulse[s]);
+        atomic_credit[s] <= atomic_free[s] || atomic_credit_pulse[s];
         read_credit_pulse[s] <= slice_read_credit[s];
         write_credit_pulse[s] <= slice_write_credit[s];
+        atomic_credit_pulse[s] <= slice_atomic_credit[s];
       end
     end
   end
@@ -146,7 +164,9 @@ module rmu_steering
   logic write_turn;
 
   assign read_go = read_valid && (read_error ? error_read_room : read_free[read_line[SLICE_WIDTH-1:0]]);
-  assign write_go = write_valid && (write_error ? error_write_room : write_free[write_line[SLICE_WIDTH-1:0]]);
+  assign write_go = write_valid && (write_error ? error_write_room
+                                  : write_fetch ? atomic_free[write_line[SLICE_WIDTH-1:0]]
+                                  : write_free[write_line[SLICE_WIDTH-1:0]]);
   assign read_take = read_go && (!write_go || !write_turn);
   assign write_take = write_go && (!read_go || write_turn);
 
