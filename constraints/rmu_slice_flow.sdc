@@ -32,8 +32,8 @@ set outside [at_mean_arrival clk]
 set ordinary_inputs [get_ports {rst_n ctl_slice_id ctl_window req_valid req_kind
   req_mergeable req_line req_id req_seq req_atomic req_compare_upper req_data req_mask rsp_valid
   rsp_tag rsp_status rsp_data advance_read_valid advance_read_id advance_write_valid advance_write_id}]
-set ordinary_outputs [get_ports {req_read_credit req_write_credit egr_valid egr_data rsp_credit
-  rdat_valid rdat_id rdat_resp rdat_data}]
+set ordinary_outputs [get_ports {req_read_credit req_write_credit req_atomic_credit egr_valid egr_data
+  rsp_credit rdat_valid rdat_id rdat_resp rdat_data atomic_b_valid atomic_b_id atomic_b_resp}]
 set_input_delay {*}$outside -max 700 $ordinary_inputs
 set_input_delay {*}$outside -min 0 $ordinary_inputs
 set_output_delay {*}$outside -max 700 $ordinary_outputs

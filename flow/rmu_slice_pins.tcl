@@ -6,7 +6,7 @@
 set pin_order {
   north {0.0 0.44} {
     req_valid req_kind req_mergeable req_line req_id req_seq req_atomic req_compare_upper
-    req_read_credit req_write_credit req_mask req_data
+    req_read_credit req_write_credit req_atomic_credit req_mask req_data
   }
   north {0.44 0.495} {
     rst_n ctl_slice_id ctl_window scan_en test_mode scan_in scan_out
@@ -20,6 +20,7 @@ set pin_order {
   south {0.47 0.53} {
     rcand_valid rcand_id rcand_seq rcand_unordered rcand_grant
     bcand_valid bcand_id bcand_seq bcand_resp bcand_grant
+    atomic_b_valid atomic_b_id atomic_b_resp
     advance_read_valid advance_read_id advance_write_valid advance_write_id
   }
   south {0.53 1.0} {

@@ -20,7 +20,7 @@ name = ["rst_n", "ctl_*", "req_valid", "req_kind", "req_mergeable", "req_line", 
 input_ns = [0.0, 0.700]
 
 [[timing.port]]
-name = ["req_read_credit", "req_write_credit", "egr_valid", "egr_data", "rsp_credit", "rdat_*"]
+name = ["req_read_credit", "req_write_credit", "req_atomic_credit", "egr_valid", "egr_data", "rsp_credit", "rdat_*", "atomic_b_*"]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
