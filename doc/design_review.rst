@@ -122,21 +122,21 @@ was rerun on the registered grants and covers that change.
        travels as a write, finds the slice's last tag kept for reads while the other tag holds a write
        whose B cannot be granted, and neither completes.
      - serious
-     - Open. The interface specification now forbids a manager from making one channel wait for the
-       other while an atomic that returns data is outstanding. The fix in the design, an atomic queue
-       and reserve of its own with the atomic's B moved to a register beside the return arbiter, is
-       modelled but not built.
-     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``), which fails
+     - An atomic that returns data waits in an atomic register and credit of its own in each slice,
+       may take any free tag and counts as a read tag. Its B moves to a register of its ID beside the
+       return arbiter when its response arrives, so its tag holds only the R.
+     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``)
    * - M2
      - The same manager, with the AtomicLoad waiting behind a plain write at the head of the slice's
        write queue, which waits for a tag.
      - serious
-     - Open, as M1.
-     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``), which fails
+     - Fixed as M1: the atomic no longer waits in the write queue.
+     - Message model (earlier revision); bench run ``model_cases`` (``make model-cases``)
    * - M3
      - A manager that takes no R while any write is outstanding, with a read and an AtomicLoad holding
        a slice's tags: a write waits for ever.
      - serious
      - Excluded by the interface specification's rule for atomics that return data; the model run
        ``messages_strict_atomic`` keeps showing it.
-     - Message model ``messages_strict_atomic``; bench run ``model_cases``, which fails
+     - Message model ``messages_strict_atomic``; bench run ``model_cases`` (passes, since its atomic
+       takes its tag before the reads)

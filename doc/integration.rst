@@ -70,8 +70,10 @@ What the fabric must do
 -----------------------
 
 - Keep to the AXI subset of the interface specification; anything else is answered with SLVERR.
-- While an atomic that returns data is outstanding, take R beats without waiting for a B and B responses
-  without waiting for an R. Otherwise a slice's last tags can be held so that neither completes.
+- While an atomic that returns data is outstanding, do not refuse every R until all writes have their B
+  (or every B until all reads have their R). A manager that holds B until it has an R must not send
+  such an atomic to a line while a write of another ID to that line still waits for its B. In both
+  cases a slice's last tags can be held so that nothing completes.
 - Issue no other transaction on an atomic's ID while the atomic is outstanding, as AXI5 requires.
 
 Scan

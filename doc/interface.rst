@@ -120,6 +120,8 @@ when ``AWBURST`` is WRAP, which AXI5 uses when ``AWADDR`` points at the upper ha
 the compare value is then in the upper half and the swap value in the lower. An atomic takes a write
 number for its B. Its R is returned when its response arrives, without waiting for a read number and
 without taking one, since AXI5 allows the manager no other outstanding transaction on an atomic's ID.
+The R and the B of an atomic that returns data are independent of each other. Both can be returned as
+soon as the link response has arrived, and either can reach the manager first.
 
 Order
 ~~~~~
@@ -136,9 +138,9 @@ Fences
 
 Atomics and non-modifiable requests (``AxCACHE[1]`` = 0) are fenced. A fenced request is sent on the link
 only when its ID and direction have no live request, and later requests of that ID and direction wait
-until it has been answered. A request is live from its acceptance until its R beat (reads), its B
-(writes), or both (atomics that return data) have been handed to the AXI output, and a request is
-accepted when its AR, or its AW and W, handshakes are done. Up to four waiting
+until it has been answered. A request is live from its acceptance until its R beat (reads) or its B
+(writes and atomics) has been handed to the AXI output, and a request is accepted when its AR, or its AW
+and W, handshakes are done. The fence of an atomic covers the write direction only. Up to four waiting
 requests of one direction wait beside the AXI input, so that other IDs pass. Only one ID per direction
 waits there at a time: a further fenced request of another ID that must wait, or a fifth, holds its
 channel (ready low) until room is made.
@@ -172,10 +174,19 @@ and completed, and while B is held, reads are, because each slice keeps one tag 
 entry for each direction. A manager may therefore hold ``axi_rready`` low until it sees a B, or the
 reverse. Answers wait inside the block until taken, and no data is dropped.
 
-An atomic that returns data needs both channels: its B is returned after its R. While one is
-outstanding, the manager must take R beats without waiting for a B, and B responses without waiting
-for an R. The protocol model shows that with an atomic that returns data in a slice, a manager that
-makes one channel wait for the other can hold the slice's last tags so that neither completes.
+An atomic that returns data is answered on both channels, and neither answer waits for the other, so
+the rule above holds for it too. Each slice keeps a request entry of its own for one such atomic, and
+the atomic may take the last free tag of its slice. Two kinds of manager must still not send an atomic
+that returns data, the first found by the protocol model and the second a result of the order of one
+line's write-channel requests:
+
+- A manager that takes no R at all while any write of its own is outstanding (or no B while any read
+  is outstanding) must not have such an atomic outstanding. Reads and the atomic can then hold every
+  tag of a slice while a write to that slice waits for a tag, and the R that would free one waits for
+  the write's B.
+- A manager that holds ``axi_bready`` low until it has an R must not send such an atomic to a line
+  while a write of another ID to that line is still waiting for its B. The atomic reaches the link
+  after that write, and the write may be waiting for a tag that only a B frees.
 
 Link channels
 -------------
@@ -327,13 +338,16 @@ Read and write of one ID                                 No order between the ch
 Fenced request while its ID and direction are live       Waits beside the input; later requests of that ID and
                                                          direction wait behind it; other IDs pass
 Atomic to a line with an open entry                      The entry is sent first, then the atomic
-Every tag of a slice taken                               Further requests to that slice wait in its request queue,
-                                                         four of each direction; once that is full, the channel
-                                                         waits until the slice frees an entry
+Atomic that returns data while a write of another ID     The atomic waits for the write on the link, and later
+to its line waits for a tag                              writes to that line wait behind the atomic
+Every tag of a slice taken                               Further requests to that slice wait in its request queues,
+                                                         four reads, four writes and one atomic that returns
+                                                         data; once its entry is full, the channel waits until
+                                                         the slice frees one
 A slice with all tags holding finished reads while R     The slice's reserved write tag lets writes complete
 is held
 1,025th live request of one ID and direction             Waits at the input, holding its channel
 Responses of several slices arriving together            Buffered; the block passes each on when its slice can take it;
                                                          the order between them is free
-Write to ``CONTROL`` while entries are open            Open entries keep the window they opened with
+Write to ``CONTROL`` while entries are open              Open entries keep the window they opened with
 =======================================================  ================================================================

@@ -135,12 +135,17 @@ Message level:
    while any write is outstanding deadlocks once an atomic with data takes the last tag of a
    slice. Either the specification excludes such a manager while it has an atomic with data
    outstanding, or a tag of each slice is reserved for atomics with data, which the model has not
-   checked.
+   checked. The specification excludes it. A reserved tag would leave one more tag of every slice
+   idle in ordinary traffic and add to the allocator's last-tag logic, and its model would need three
+   tags per slice, a size that has not been run.
 
-Decisions 1 to 3 differ from the interface specification as it stands, in which an atomic travels
-in the write queue under the write reservation and shows its B only after its R has been granted.
-The first two counterexamples below apply to that form. The form in which the B waits for the R
-inside the tag was not modelled.
+The design builds decisions 1 to 3. Earlier revisions carried an atomic in the write queue under the
+write reservation and showed its B only after its R had been granted, and the first three
+counterexamples below apply to that form. The form in which the B waits for the R inside the tag was
+not modelled. The design adds one rule that the model, with one line per slice, does not cover: an
+atomic keeps its place among the write-channel requests to its line, so it waits for older writes to
+that line. A manager that holds B until it has an R must therefore not send such an atomic to a line
+with a write of another ID still waiting for its B, which the interface specification states.
 
 Pipeline level:
 
@@ -204,7 +209,7 @@ five are reproduced by ``make -C model model-faults``.
    * - ``messages_strict_atomic``
      - A strict manager (no R while any write is outstanding). A read and an AtomicLoad hold both
        tags of a slice, the R output is held, and a write to that slice waits for a tag.
-     - open, decision 7
+     - excluded by the specification, decision 7
    * - ``return_pipeline_sticky``
      - With a candidate register that is never replaced, read #2 of ID0 arrives before read #0 in
        the same slice and holds the register.
@@ -219,10 +224,11 @@ five are reproduced by ``make -C model model-faults``.
      - expected to fail
 
 The first three rows and ``messages_strict_atomic`` are the bench run ``model_cases`` (``make
-model-cases``), with the manager and the placement given; the RTL still issues an atomic from the write
-queue under the write reservation and readies its B after its R, so all four fail there and stand in
-the pending list. The interface specification excludes these managers while an atomic that returns data
-is outstanding. The pipeline rows are covered by the bench's ``backpressure`` and ``workload`` runs.
+model-cases``), with the manager and the placement given, and all four pass on the design. The strict
+case passes because the bench's AtomicLoad takes its tag before the reads fill the slice, which leaves
+the last tag to the write. The order of the model's counterexample, a read first and the atomic on the
+last tag, is not played, and the specification keeps excluding the strict manager. The pipeline rows
+are covered by the bench's ``backpressure`` and ``workload`` runs.
 
 Runs
 ----

@@ -20,7 +20,7 @@ Ingress             top       AXI input registers, AW/W pairing, request checks,
 Fence tracker       top       Live count per ID and direction (11 bits), fences, live limit, parking queues
 Error responder     top       Answers unsupported requests with SLVERR in their ID's order, without the link
 Steering            top       One request per cycle to the slice of its line, against per-slice queue credits
-Request queues      slice     Four reads and four writes waiting for a tag or for the combine buffer
+Request queues      slice     Four reads, four writes and one atomic that returns data, waiting for a tag
 Combine buffer      slice     ``COMBINE_ENTRIES`` open lines that collect partial writes of one ID
 Tag allocator       slice     128 tags, lowest free first; a tag freed in one cycle can be taken in the next
 ORT                 slice     Two 128x64 1R1W macros indexed by tag, written at issue, read at response
@@ -30,7 +30,8 @@ Response distrib.   top       Eight-word receive buffer; sends the oldest word w
 Response buffer     slice     Four lines waiting for the ROB port
 ROB                 slice     Four 256x64 single-port macros as one 256 x 256-bit array, row ``{tag, half}``
 Return state        slice     Per tag: ID, number, direction, ready flags; local next-return copies; candidates
-Return arbiter      top       Exact next-return number per ID and direction; grants one R and one B per cycle
+Return arbiter      top       Exact next-return number per ID and direction; grants one R and one B per cycle;
+                              holds the B of each ID's atomic that returns data
 R and B outputs     top       AXI R and B registers with skid buffers for the answers in flight
 Register block      top       ``cfg_clk`` port, request/acknowledge crossing, registers in ``clk``
 ==================  ========  =================================================================================
@@ -45,40 +46,46 @@ arbiters then have a whole cycle less one wire for their decision, and the slice
 wire to act on it. A round trip through the arbiter and back within one cycle, as first planned, left
 the return arbiter no time once about 300 um of wire each way was counted.
 
-Buses that several slices drive toward the top (``egr_data``, ``rdat_*``)
+Buses that several slices drive toward the top (``egr_data``, ``rdat_*``, ``atomic_b_*``)
 are OR buses: a slice drives zero unless it is sending.
 
-=========================  =====  ===============================================================================
-Slice port                 Dir    Meaning
-=========================  =====  ===============================================================================
-``ctl_slice_id``           in     Slice index, tied at the top; the upper three bits of every link tag
-``ctl_window``             in     Combine window in cycles from ``CONTROL``; 0 turns merging off
-``req_valid``              in     A request for this slice (steering sends at most one per cycle in total)
-``req_kind``               in     Read, write or atomic; reads go to the read queue, the rest to the write queue
-``req_mergeable``          in     The write may merge (see the interface specification)
-``req_line``               in     Line address
-``req_id``, ``req_seq``    in     AXI ID and its read number (reads) or write number (writes and atomics)
-``req_atomic``             in     ``AWATOMIC``; ``req_compare_upper`` the header's compare-upper bit
-``req_data``, ``req_mask``  in    Write data on strobed lanes and strobes; for a read, mask of requested bytes
-``req_read_credit``        out    One pulse each time a read-queue entry frees; likewise ``req_write_credit``
-``egr_request``            out    The slice holds a link word that has not been granted
-``egr_grant``              in     The arbiter granted this slice; the word goes out in the next cycle
-``egr_valid``, ``egr_data``  out  The granted word, for one cycle, the cycle after the grant
-``rsp_valid`` ...          in     A response word for this slice: 7-bit tag, status and payload
-``rsp_credit``             out    One pulse each time a response-buffer line frees
-``rcand_*``                out    R candidate: ID, number, and ``rcand_unordered`` for an atomic's R
-``rcand_grant``            in     Registered grant: the R candidate shown in the previous cycle won
-``bcand_*``                out    B candidate: ID, number and response status
-``bcand_grant``            in     Registered grant: the B candidate shown in the previous cycle won
-``advance_read_*``         in     The read number of this ID advanced (broadcast, at most two cycles late)
-``advance_write_*``        in     The write number of this ID advanced
-``rdat_*``                 out    R line of a granted candidate, three cycles after its grant register loads
-=========================  =====  ===============================================================================
+=============================  =====  ===============================================================================
+Slice port                     Dir    Meaning
+=============================  =====  ===============================================================================
+``ctl_slice_id``               in     Slice index, tied at the top; the upper three bits of every link tag
+``ctl_window``                 in     Combine window in cycles from ``CONTROL``; 0 turns merging off
+``req_valid``                  in     A request for this slice (steering sends at most one per cycle in total)
+``req_kind``                   in     Read, write or atomic; reads go to the read queue, atomics that return data
+                                      (``req_atomic[5]`` set) to the atomic register, the rest to the write queue
+``req_mergeable``              in     The write may merge (see the interface specification)
+``req_line``                   in     Line address
+``req_id``, ``req_seq``        in     AXI ID and its read number (reads) or write number (writes and AtomicStore);
+                                      the slice does not use the number of an atomic that returns data
+``req_atomic``                 in     ``AWATOMIC``; ``req_compare_upper`` the header's compare-upper bit
+``req_data``, ``req_mask``     in     Write data on strobed lanes and strobes; for a read, mask of requested bytes
+``req_read_credit``            out    One pulse each time a read-queue entry frees; likewise ``req_write_credit``
+                                      and ``req_atomic_credit`` (the atomic register)
+``egr_request``                out    The slice holds a link word that has not been granted
+``egr_grant``                  in     The arbiter granted this slice; the word goes out in the next cycle
+``egr_valid``, ``egr_data``    out    The granted word, for one cycle, the cycle after the grant
+``rsp_valid`` ...              in     A response word for this slice: 7-bit tag, status and payload
+``rsp_credit``                 out    One pulse each time a response-buffer line frees
+``rcand_*``                    out    R candidate: ID, number, and ``rcand_unordered`` for an atomic's R
+``rcand_grant``                in     Registered grant: the R candidate shown in the previous cycle won
+``bcand_*``                    out    B candidate: ID, number and response status
+``bcand_grant``                in     Registered grant: the B candidate shown in the previous cycle won
+``atomic_b_*``                 out    B of an atomic that returns data (valid, ID, status), in the cycle after its
+                                      response reaches the slice; zero unless sending
+``advance_read_*``             in     The read number of this ID advanced (broadcast, at most two cycles late)
+``advance_write_*``            in     The write number of this ID advanced
+``rdat_*``                     out    R line of a granted candidate, three cycles after its grant register loads
+=============================  =====  ===============================================================================
 
 Rules on this interface:
 
 - Steering holds a read-queue credit count and a write-queue credit count for each slice, both 4 after
-  reset. The distributor holds a response credit count for each slice, 4 after reset.
+  reset, and an atomic credit, 1 after reset. The distributor holds a response credit count for each
+  slice, 4 after reset.
 - The egress arbiter never grants one slice in two consecutive cycles, because the slice's request in the
   cycle after a grant does not yet know of that grant. The return arbiter likewise never grants one
   slice's R in two consecutive cycles, since a granted line holds the slice's ROB port for two cycles.
@@ -109,8 +116,20 @@ Rules on this interface:
   limit.
 - Error answers queue beside the return arbiter, two per direction, and steering holds credits for them
   as it does for the slices' queues.
-- An atomic that returns data shows its B candidate only after its R has been granted. Its B grant is then
-  the end of its life, which the fence tracker counts.
+- An atomic that returns data waits in the slice's atomic register, not in the write queue, so that a
+  write that waits for a tag never holds it up. It may take any free tag, and its tag counts as a read
+  tag for the reservation of each direction. It keeps the order of its line's write-channel requests:
+  when it arrives it marks the queued writes of its line, and it is issued only once those have left
+  the write queue and no combine entry of its line is left (it closes an open one). From then until it
+  is issued the write queue offers nothing, so no younger write passes it. The protocol model has one
+  line per slice and does not cover this wait.
+- When the response of an atomic that returns data reaches the slice, its B leaves on the ``atomic_b_*``
+  pins. The distributor sends one response a cycle, so at most one slice drives these pins in a cycle,
+  and the top ORs them into one bus. The return arbiter registers the bus and sets the B register of
+  the ID, which it grants as one more B source (lowest ID first among the waiting ones). The atomic is
+  fenced, so its number is always the ID's next write number, and the register holds no number. The
+  grant advances the write number and ends the atomic's life for the fence tracker. The tag then holds
+  only the R and is freed when the line leaves the ROB, as a read's is.
 - A merged write returns its B responses one at a time with consecutive numbers; its tag is freed at the
   grant of the last one.
 
@@ -234,7 +253,7 @@ column keeps the router's patches off its supply stripes.
 
 Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
 controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to
-47%), candidates, grants and advances (47 to 53%), responses (53 to 100%).
+47%), candidates, grants, atomic B and advances (47 to 53%), responses (53 to 100%).
 
 Power
 -----
