@@ -403,27 +403,11 @@ module rmu
   logic [SLICES-1:0]     atomic_b_valid;
   logic [ID_WIDTH-1:0]   atomic_b_id [SLICES];
   logic [1:0]            atomic_b_resp [SLICES];
-  logic                  atomic_bus_valid;
-  logic [ID_WIDTH-1:0]   atomic_bus_id;
-  logic [1:0]            atomic_bus_resp;
   logic                  read_dequeue;
   logic                  write_dequeue;
   logic                  response_valid;
   logic [ID_WIDTH-1:0]   response_id;
   logic [1:0]            response_resp;
-
-  // atomic B bus: at most one slice sends in a cycle, because the distributor
-  // sends one response a cycle, and the others drive zero
-  always_comb begin
-    atomic_bus_id = '0;
-    atomic_bus_resp = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      atomic_bus_id = atomic_bus_id | atomic_b_id[s];
-      atomic_bus_resp = atomic_bus_resp | atomic_b_resp[s];
-    end
-  end
-
-  assign atomic_bus_valid = atomic_b_valid != '0;
 
   rmu_return_arbiter #(
     .READ_ROOM  (R_DEPTH),
@@ -441,9 +425,9 @@ module rmu
     .bcand_seq           (bcand_seq),
     .bcand_resp          (bcand_resp),
     .bcand_grant         (bcand_grant),
-    .atomic_b_valid      (atomic_bus_valid),
-    .atomic_b_id         (atomic_bus_id),
-    .atomic_b_resp       (atomic_bus_resp),
+    .atomic_b_valid      (atomic_b_valid),
+    .atomic_b_id         (atomic_b_id),
+    .atomic_b_resp       (atomic_b_resp),
     .error_read_valid    (error_read_valid),
     .error_read_id       (error_read_id),
     .error_read_seq      (error_read_seq),

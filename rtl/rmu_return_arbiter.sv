@@ -28,10 +28,10 @@ module rmu_return_arbiter
   input  logic [1:0]           bcand_resp [SLICES],
   output logic [SLICES-1:0]    bcand_grant,
 
-  // B of an atomic with data, from the slices' OR bus
-  input  logic                 atomic_b_valid,
-  input  logic [ID_WIDTH-1:0]  atomic_b_id,
-  input  logic [1:0]           atomic_b_resp,
+  // B of an atomic with data, from the slices
+  input  logic [SLICES-1:0]    atomic_b_valid,
+  input  logic [ID_WIDTH-1:0]  atomic_b_id [SLICES],
+  input  logic [1:0]           atomic_b_resp [SLICES],
 
   // error responder
   input  logic                 error_read_valid,
@@ -190,17 +190,32 @@ module rmu_return_arbiter
   logic [1:0]          atomic_pick_resp;
   logic                atomic_granted;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      atomic_bus_valid <= 1'b0;
-    end else begin
-      atomic_bus_valid <= atomic_b_valid;
+  // The slices' pins are ORed here and registered. At most one slice sends in a
+  // cycle, because the distributor sends one response a cycle, and the others
+  // drive zero.
+  logic [ID_WIDTH-1:0] atomic_any_id;
+  logic [1:0]          atomic_any_resp;
+
+  always_comb begin
+    atomic_any_id = '0;
+    atomic_any_resp = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      atomic_any_id = atomic_any_id | atomic_b_id[s];
+      atomic_any_resp = atomic_any_resp | atomic_b_resp[s];
     end
   end
 
   always_ff @(posedge clk) begin
-    atomic_bus_id <= atomic_b_id;
-    atomic_bus_resp <= atomic_b_resp;
+    if (!rst_n) begin
+      atomic_bus_valid <= 1'b0;
+    end else begin
+      atomic_bus_valid <= atomic_b_valid != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    atomic_bus_id <= atomic_any_id;
+    atomic_bus_resp <= atomic_any_resp;
   end
 
   // lowest ID first
