@@ -126,7 +126,8 @@ Rules on this interface:
 - When the response of an atomic that returns data reaches the slice, its B leaves on the ``atomic_b_*``
   pins. The distributor sends one response a cycle, so at most one slice drives these pins in a cycle,
   and the return arbiter ORs them, registers the result and sets the B register of the ID, which it
-  grants as one more B source (lowest ID first among the waiting ones). The atomic is
+  grants through the error responder's B source, taking turns with it (lowest ID first among the
+  waiting ones). The atomic is
   fenced, so its number is always the ID's next write number, and the register holds no number. The
   grant advances the write number and ends the atomic's life for the fence tracker. The tag then holds
   only the R and is freed when the line leaves the ROB, as a read's is.

@@ -62,8 +62,6 @@ module rmu_return_arbiter
 
   localparam int SOURCES = SLICES + 1;
   localparam int ERROR = SLICES;
-  localparam int WRITE_SOURCES = SLICES + 2;
-  localparam int ATOMIC = SLICES + 1;
 
   logic [SEQ_WIDTH-1:0] next_read [ID_COUNT];
   logic [SEQ_WIDTH-1:0] next_write [ID_COUNT];
@@ -71,9 +69,9 @@ module rmu_return_arbiter
   // all sources in one list, the error responder last
   logic [ID_WIDTH-1:0]  read_id [SOURCES];
   logic [SEQ_WIDTH-1:0] read_seq [SOURCES];
-  logic [ID_WIDTH-1:0]  write_id [WRITE_SOURCES];
+  logic [ID_WIDTH-1:0]  write_id [SOURCES];
   logic [SEQ_WIDTH-1:0] write_seq [SOURCES];
-  logic [1:0]           write_resp [WRITE_SOURCES];
+  logic [1:0]           write_resp [SOURCES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_source
     assign read_id[s] = rcand_id[s];
@@ -85,9 +83,7 @@ module rmu_return_arbiter
 
   assign read_id[ERROR] = error_read_id;
   assign read_seq[ERROR] = error_read_seq;
-  assign write_id[ERROR] = error_write_id;
   assign write_seq[ERROR] = error_write_seq;
-  assign write_resp[ERROR] = RESP_SLVERR;
 
   // number compare
   // A slice candidate carries a number from one behind the exact next number
@@ -149,8 +145,8 @@ module rmu_return_arbiter
   assign write_error_before = write_seq[ERROR] - 1'b1;
   assign read_match[ERROR] = (read_stepping[read_id[ERROR]] ? read_error_before : read_seq[ERROR])
                              == next_read[read_id[ERROR]];
-  assign write_match[ERROR] = (write_stepping[write_id[ERROR]] ? write_error_before : write_seq[ERROR])
-                              == next_write[write_id[ERROR]];
+  assign write_match[ERROR] = (write_stepping[error_write_id] ? write_error_before : write_seq[ERROR])
+                              == next_write[error_write_id];
 
   // R grant
   // A slice's R is never granted two cycles running, because the slice has not
@@ -260,20 +256,29 @@ module rmu_return_arbiter
     end
   end
 
-  assign write_id[ATOMIC] = atomic_pick_id;
-  assign write_resp[ATOMIC] = atomic_pick_resp;
+  // The error responder's B and the atomic B registers share one source of the
+  // pick, taking turns when both wait. Both are ready from registers early in
+  // the cycle, and the pick and the granted fields stay as wide as before.
+  logic error_b_ready;
+  logic atomic_b_ready;
+  logic atomic_turn;
+  logic atomic_chosen;
+
+  assign error_b_ready = error_write_valid && write_match[ERROR];
+  assign atomic_b_ready = atomic_pending != '0;
+  assign atomic_chosen = atomic_b_ready && (!error_b_ready || atomic_turn);
+  assign write_id[ERROR] = atomic_chosen ? atomic_pick_id : error_write_id;
+  assign write_resp[ERROR] = atomic_chosen ? atomic_pick_resp : RESP_SLVERR;
 
   // B grant
-  logic [1:0]               write_room;
-  logic [WRITE_SOURCES-1:0] write_request;
-  logic [WRITE_SOURCES-1:0] write_grant;
+  logic [1:0]         write_room;
+  logic [SOURCES-1:0] write_request;
+  logic [SOURCES-1:0] write_grant;
 
   assign write_request[SLICES-1:0] = bcand_valid & write_match[SLICES-1:0];
-  assign write_request[ERROR] = error_write_valid && write_match[ERROR];
-  assign write_request[ATOMIC] = atomic_pending != '0;
-  assign atomic_granted = write_grant[ATOMIC];
+  assign write_request[ERROR] = error_b_ready || atomic_b_ready;
 
-  rmu_round_robin #(.WIDTH(WRITE_SOURCES)) u_write_pick (
+  rmu_round_robin #(.WIDTH(SOURCES)) u_write_pick (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (write_request),
@@ -281,7 +286,16 @@ module rmu_return_arbiter
     .grant   (write_grant)
   );
 
-  assign error_write_grant = write_grant[ERROR];
+  assign error_write_grant = write_grant[ERROR] && !atomic_chosen;
+  assign atomic_granted = write_grant[ERROR] && atomic_chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atomic_turn <= 1'b0;
+    end else if (write_grant[ERROR] && error_b_ready && atomic_b_ready) begin
+      atomic_turn <= !atomic_turn;
+    end
+  end
 
   // granted fields
   // A granted number always equals the table's, so the advance carries the ID
@@ -297,8 +311,6 @@ module rmu_return_arbiter
     write_granted_resp = '0;
     for (int s = 0; s < SOURCES; s++) begin
       read_granted_id = read_granted_id | (read_grant[s] ? read_id[s] : '0);
-    end
-    for (int s = 0; s < WRITE_SOURCES; s++) begin
       write_granted_id = write_granted_id | (write_grant[s] ? write_id[s] : '0);
       write_granted_resp = write_granted_resp | (write_grant[s] ? write_resp[s] : '0);
     end
