@@ -124,13 +124,13 @@ Rules on this interface:
   is issued the write queue offers nothing, so no younger write passes it. The protocol model has one
   line per slice and does not cover this wait.
 - When the response of an atomic that returns data reaches the slice, its B leaves on the ``atomic_b_*``
-  pins. The distributor sends one response a cycle, so at most one slice drives these pins in a cycle,
-  and the return arbiter ORs them, registers the result and sets the B register of the ID, which it
-  grants through the error responder's B source, taking turns with it (lowest ID first among the
-  waiting ones). The atomic is
-  fenced, so its number is always the ID's next write number, and the register holds no number. The
-  grant advances the write number and ends the atomic's life for the fence tracker. The tag then holds
-  only the R and is freed when the line leaves the ROB, as a read's is.
+  pins. The distributor sends one response a cycle, so at most one slice drives these pins in a cycle.
+  The return arbiter ORs them, registers the result and sets the B register of the ID. The registers
+  are granted through the error responder's B source, taking turns with it, lowest ID first among the
+  waiting ones. The atomic is fenced, so its number is always the ID's next write number, and the
+  register holds no number. The grant advances the write number and ends the atomic's life for the
+  fence tracker. The tag then holds only the R and is freed when the line leaves the ROB, as a read's
+  is.
 - A merged write returns its B responses one at a time with consecutive numbers; its tag is freed at the
   grant of the last one.
 
