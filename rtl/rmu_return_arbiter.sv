@@ -256,9 +256,10 @@ module rmu_return_arbiter
     end
   end
 
-  // The error responder's B and the atomic B registers share one source of the
-  // pick, taking turns when both wait. Both are ready from registers early in
-  // the cycle, and the pick and the granted fields stay as wide as before.
+  // The error responder's B and the atomic B registers share the last source of
+  // the pick and take turns when both wait. Both are ready from registers early
+  // in the cycle, so the slices' late candidates meet a pick of nine sources,
+  // not ten.
   logic error_b_ready;
   logic atomic_b_ready;
   logic atomic_turn;
