@@ -140,7 +140,7 @@ Message level:
    tags per slice, a size that has not been run.
 
 The design builds decisions 1 to 3. Earlier revisions carried an atomic in the write queue under the
-write reservation and showed its B only after its R had been granted, and the first three
+write reservation and showed its B only after its R had been granted, and the first two
 counterexamples below apply to that form. The form in which the B waits for the R inside the tag was
 not modelled. The design adds one rule that the model, with one line per slice, does not cover: an
 atomic keeps its place among the write-channel requests to its line, so it waits for older writes to
