@@ -3,7 +3,8 @@
 // that number. The grants are registered here, in the strip, and each slice acts
 // on them without a pin register of its own. Each grant is also registered as an
 // advance, which is broadcast, forwarded into the next compare, and steps the
-// table a cycle later.
+// table a cycle later. The B of an atomic that returns data waits here in a
+// register of its ID, from the arrival of its response until its grant.
 module rmu_return_arbiter
   import rmu_pkg::*;
 #(
@@ -26,6 +27,11 @@ module rmu_return_arbiter
   input  logic [SEQ_WIDTH-1:0] bcand_seq [SLICES],
   input  logic [1:0]           bcand_resp [SLICES],
   output logic [SLICES-1:0]    bcand_grant,
+
+  // B of an atomic with data, from the slices
+  input  logic [SLICES-1:0]    atomic_b_valid,
+  input  logic [ID_WIDTH-1:0]  atomic_b_id [SLICES],
+  input  logic [1:0]           atomic_b_resp [SLICES],
 
   // error responder
   input  logic                 error_read_valid,
@@ -77,9 +83,7 @@ module rmu_return_arbiter
 
   assign read_id[ERROR] = error_read_id;
   assign read_seq[ERROR] = error_read_seq;
-  assign write_id[ERROR] = error_write_id;
   assign write_seq[ERROR] = error_write_seq;
-  assign write_resp[ERROR] = RESP_SLVERR;
 
   // number compare
   // A slice candidate carries a number from one behind the exact next number
@@ -141,8 +145,8 @@ module rmu_return_arbiter
   assign write_error_before = write_seq[ERROR] - 1'b1;
   assign read_match[ERROR] = (read_stepping[read_id[ERROR]] ? read_error_before : read_seq[ERROR])
                              == next_read[read_id[ERROR]];
-  assign write_match[ERROR] = (write_stepping[write_id[ERROR]] ? write_error_before : write_seq[ERROR])
-                              == next_write[write_id[ERROR]];
+  assign write_match[ERROR] = (write_stepping[error_write_id] ? write_error_before : write_seq[ERROR])
+                              == next_write[error_write_id];
 
   // R grant
   // A slice's R is never granted two cycles running, because the slice has not
@@ -167,13 +171,113 @@ module rmu_return_arbiter
 
   assign error_read_grant = read_grant[ERROR];
 
+  // atomic B registers
+  // An atomic is fenced, so when its response arrives no other write of its ID
+  // is live and its number is the ID's next write number. The register keeps no
+  // number and its B may be granted at once. AXI5 allows one atomic per ID, and
+  // the fence holds a second one until this B is granted.
+  logic                atomic_bus_valid;
+  logic [ID_WIDTH-1:0] atomic_bus_id;
+  logic [1:0]          atomic_bus_resp;
+  logic [ID_COUNT-1:0] atomic_pending;
+  logic [1:0]          atomic_resp [ID_COUNT];
+  logic [ID_COUNT-1:0] atomic_pick;
+  logic [ID_WIDTH-1:0] atomic_pick_id;
+  logic [1:0]          atomic_pick_resp;
+  logic                atomic_granted;
+
+  // The slices' pins are ORed here and registered. At most one slice sends in a
+  // cycle, because the distributor sends one response a cycle, and the others
+  // drive zero.
+  logic [ID_WIDTH-1:0] atomic_any_id;
+  logic [1:0]          atomic_any_resp;
+
+  always_comb begin
+    atomic_any_id = '0;
+    atomic_any_resp = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      atomic_any_id = atomic_any_id | atomic_b_id[s];
+      atomic_any_resp = atomic_any_resp | atomic_b_resp[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atomic_bus_valid <= 1'b0;
+    end else begin
+      atomic_bus_valid <= atomic_b_valid != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    atomic_bus_id <= atomic_any_id;
+    atomic_bus_resp <= atomic_any_resp;
+  end
+
+  // lowest ID first
+  always_comb begin
+    atomic_pick = '0;
+    atomic_pick_id = '0;
+    atomic_pick_resp = '0;
+    for (int i = ID_COUNT - 1; i >= 0; i--) begin
+      if (atomic_pending[i]) begin
+        atomic_pick = '0;
+        atomic_pick[i] = 1'b1;
+        atomic_pick_id = ID_WIDTH'(i);
+        atomic_pick_resp = atomic_resp[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ID_COUNT; i++) begin : g_atomic
+    logic arriving;
+
+    assign arriving = atomic_bus_valid && atomic_bus_id == ID_WIDTH'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        atomic_pending[i] <= 1'b0;
+      end else begin
+        atomic_pending[i] <= arriving || (atomic_pending[i] && !(atomic_granted && atomic_pick[i]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arriving) begin
+        atomic_resp[i] <= atomic_bus_resp;
+      end
+    end
+  end
+
+  // a second atomic B of one ID never arrives while the first waits
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && atomic_bus_valid) begin
+      assert (!atomic_pending[atomic_bus_id]);
+    end
+  end
+
+  // The error responder's B and the atomic B registers share the last source of
+  // the pick and take turns when both wait. Both are ready from registers early
+  // in the cycle, so the slices' late candidates meet a pick of nine sources,
+  // not ten.
+  logic error_b_ready;
+  logic atomic_b_ready;
+  logic atomic_turn;
+  logic atomic_chosen;
+
+  assign error_b_ready = error_write_valid && write_match[ERROR];
+  assign atomic_b_ready = atomic_pending != '0;
+  assign atomic_chosen = atomic_b_ready && (!error_b_ready || atomic_turn);
+  assign write_id[ERROR] = atomic_chosen ? atomic_pick_id : error_write_id;
+  assign write_resp[ERROR] = atomic_chosen ? atomic_pick_resp : RESP_SLVERR;
+
   // B grant
   logic [1:0]         write_room;
   logic [SOURCES-1:0] write_request;
   logic [SOURCES-1:0] write_grant;
 
   assign write_request[SLICES-1:0] = bcand_valid & write_match[SLICES-1:0];
-  assign write_request[ERROR] = error_write_valid && write_match[ERROR];
+  assign write_request[ERROR] = error_b_ready || atomic_b_ready;
 
   rmu_round_robin #(.WIDTH(SOURCES)) u_write_pick (
     .clk     (clk),
@@ -183,7 +287,16 @@ module rmu_return_arbiter
     .grant   (write_grant)
   );
 
-  assign error_write_grant = write_grant[ERROR];
+  assign error_write_grant = write_grant[ERROR] && !atomic_chosen;
+  assign atomic_granted = write_grant[ERROR] && atomic_chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atomic_turn <= 1'b0;
+    end else if (write_grant[ERROR] && error_b_ready && atomic_b_ready) begin
+      atomic_turn <= !atomic_turn;
+    end
+  end
 
   // granted fields
   // A granted number always equals the table's, so the advance carries the ID
