@@ -113,7 +113,8 @@ dict for {macro_name iterms} $macro_groups {
   set best_distance {}
   foreach net $leaves {
     foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
+      # leaf buffers only: a clock gate on a leaf net has no input A to hang the macro on
+      if {![$driver isOutputSignal] || [[$driver getInst] findITerm A] eq "NULL"} {
         continue
       }
       lassign [[$driver getInst] getLocation] x y

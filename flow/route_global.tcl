@@ -29,6 +29,18 @@ global_route -end_incremental
 global_route -congestion_report_file $out_dir/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# Routing from scratch moves wires that repair had timed, which can leave a few ps of hold at a
+# macro pin. Those endpoints get one more hold round on the new routes.
+if {[sta::worst_slack -min -corner fast] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  join_regions
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_stage 7_global_route
 
 # Detailed routing starts only from timing that is nearly met and hold that is met
