@@ -108,3 +108,14 @@ stage did not produce the figure.
      - 0
      - 13,127
      - :doc:`p8_slice_route`
+   * - P9
+     - slice
+     - b205907
+     - final, GDS, views, whole sign-off
+     - +10.8
+     - 0
+     - +6.7
+     - 2 tracks
+     - 0
+     - 13,468 / 53.3%
+     - :doc:`p9_slice_signoff`
