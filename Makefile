@@ -246,3 +246,6 @@ model-faults:
 
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(STAMPS) $(LOGS)
+
+# checks of the targets that sign-off does not measure
+include scripts/targets.mk
