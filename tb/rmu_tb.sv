@@ -302,14 +302,15 @@ module rmu_tb;
   // background traffic
 
   // Random reads and writes over IDs low to high, about one request a cycle, until stopped.
-  task automatic background_traffic(int id_low, int id_high, int partial_pct, bit reads_only = 1'b0);
+  task automatic background_traffic(int id_low, int id_high, int partial_pct, bit reads_only = 1'b0,
+                                    bit writes_only = 1'b0);
     logic [4:0] id;
     int slice;
     slice = 0;
     while (traffic_on) begin
       @(posedge clk);
       if (!rst_n) continue;
-      if (u_axi.read_queue.size() < 2) begin
+      if (u_axi.read_queue.size() < 2 && !writes_only) begin
         id = 5'($urandom_range(id_high, id_low));
         read(id, fresh_line(slice) | 48'($urandom_range(63, 0)), 3'($urandom_range(6, 0)));
         slice = (slice + 1) % 8;
@@ -522,7 +523,10 @@ module rmu_tb;
     write_tag = int'(u_sb.last_request_tag);
     for (int index = 0; index < 127; index++) read(5'd2, fresh_line(2));
     wait_requests(earlier + 128, 1000, "tag fill reads");
-    read(5'd3, fresh_line(2));
+    wait_cycles(20);
+
+    // a burst of more reads than the slice's read queue holds, which must wait and none be lost
+    for (int index = 0; index < 6; index++) read(5'd3, fresh_line(2));
     wait_cycles(60);
     check(u_sb.requests == earlier + 128, "a request left slice 2 with all 128 tags taken");
 
@@ -539,6 +543,25 @@ module rmu_tb;
     u_link.hold = 1'b0;
     u_link.release_all(1, 50);
     wait_idle(2000, "tag fill drain");
+
+    // With the link returning no credits, reads, or writes, to one slice fill its request queue
+    // and then wait; none may be lost or doubled. Reads to the next slice first take every link
+    // credit. Two requests come alone, so that one already waits in the queue when a burst of
+    // eight follows.
+    for (int round = 0; round < 2 * slice_count; round++) begin
+      u_link.forward_pct = 0;
+      earlier = u_sb.requests;
+      for (int index = 0; index < u_link.request_credits; index++) read(5'd4, fresh_line((round / 2 + 1) % 8));
+      wait_requests(earlier + u_link.request_credits, 500, "reads taking the link credits");
+      for (int index = 0; index < 10; index++) begin
+        if (round % 2 == 0) read(5'd5, fresh_line(round / 2));
+        else write(5'd6, fresh_line(round / 2));
+        if (index < 2) wait_cycles(20);
+      end
+      wait_cycles(40);
+      u_link.forward_pct = 100;
+      wait_idle(1000, "burst to a slice without link credits");
+    end
   endtask
 
   // 5. merging
@@ -555,6 +578,7 @@ module rmu_tb;
     logic [47:0] lines[$];
     logic [41:0] line;
     int start;
+    int answered;
     max_cycles = 20000;
     u_link.latency_min = 20;
     u_link.latency_max = 40;
@@ -603,21 +627,28 @@ module rmu_tb;
     wait_idle(1000, "full line");
     expect_words(addr, 2, "full line by merging, then one more write");
 
-    // one more open line than there are entries sends the oldest, in every slice
+    // One more open line than there are entries sends the oldest, in every slice. Further new lines
+    // then send the next oldest in turn, so that each entry is once the oldest.
     lines.delete();
-    for (int index = 0; index <= rmu_pkg::COMBINE_ENTRIES; index++) begin
+    for (int index = 0; index < 2 * rmu_pkg::COMBINE_ENTRIES + 1; index++) begin
       for (int slice = 0; slice < slice_count; slice++) begin
         lines.push_back(fresh_line(slice));
-        write(5'(8 + index), lines[$], 64'h10);
+        if (index < rmu_pkg::COMBINE_ENTRIES) write(5'(8 + index), lines[$], 64'h10);
       end
     end
-    wait_cycles(150);
-    for (int slice = 0; slice < slice_count; slice++) begin
-      line = lines[slice][47:6];
-      check(u_sb.words_by_line.exists(line), $sformatf("oldest entry of slice %0d not sent for a new line", slice));
-      for (int index = 1; index <= rmu_pkg::COMBINE_ENTRIES; index++) begin
-        line = lines[8 * index + slice][47:6];
-        check(!u_sb.words_by_line.exists(line), $sformatf("younger entry %0d of slice %0d sent early", index, slice));
+    wait_cycles(20);
+    for (int index = rmu_pkg::COMBINE_ENTRIES; index < 2 * rmu_pkg::COMBINE_ENTRIES + 1; index++) begin
+      for (int slice = 0; slice < slice_count; slice++) write(5'(8 + index), lines[8 * index + slice], 64'h10);
+      wait_cycles(40);
+      for (int slice = 0; slice < slice_count; slice++) begin
+        line = lines[8 * (index - rmu_pkg::COMBINE_ENTRIES) + slice][47:6];
+        check(u_sb.words_by_line.exists(line),
+              $sformatf("oldest entry of slice %0d not sent for new line %0d", slice, index));
+        for (int younger = index - rmu_pkg::COMBINE_ENTRIES + 1; younger <= index; younger++) begin
+          line = lines[8 * younger + slice][47:6];
+          check(!u_sb.words_by_line.exists(line),
+                $sformatf("entry of line %0d in slice %0d sent early for new line %0d", younger, slice, index));
+        end
       end
     end
     wait_idle(1500, "entries by window");
@@ -663,11 +694,22 @@ module rmu_tb;
       write(5'(24 + slice), addr, 64'h2);
     end
     wait_idle(1500, "merging in the second entry of every slice");
+
+    // and with nothing open, so that the first entry meets a number between the writes
+    for (int slice = 0; slice < slice_count; slice++) begin
+      addr = fresh_line(slice);
+      lines.push_back(addr);
+      write(5'(24 + slice), addr, 64'h1);
+      write(5'(24 + slice), fresh_line(slice));
+      write(5'(24 + slice), addr, 64'h2);
+    end
+    wait_idle(1500, "a number between the writes in the first entry");
     for (int slice = 0; slice < slice_count; slice++) begin
       expect_words(lines[slice], 1, $sformatf("three spaced byte writes in slice %0d", slice));
       expect_words(lines[8 + slice], 2, $sformatf("byte writes with a number between them in slice %0d", slice));
       expect_words(lines[16 + 2 * slice], 1, $sformatf("open entry beside the second in slice %0d", slice));
       expect_words(lines[17 + 2 * slice], 2, $sformatf("second entry, a number between the writes, slice %0d", slice));
+      expect_words(lines[32 + slice], 2, $sformatf("first entry, a number between the writes, slice %0d", slice));
     end
     u_reg.write(REG_CONTROL, 32'd255);
 
@@ -691,6 +733,52 @@ module rmu_tb;
     for (int index = 0; index < 128; index++) write(5'd15, fresh_line(5));
     wait_idle(3000, "partial write then 128 full-line writes");
     expect_words(addr, 1, "entry ahead of 128 full-line writes");
+
+    // One ID's write responses in groups of three words, each group after a pause: two single
+    // writes and three merged writes, or the merged ones first. The merged tag's Bs are then
+    // granted both right after other grants of the ID and with no other advance on its way. Reads
+    // of another ID hold the lower tags in the second round, so that merged writes reach the upper
+    // tags too.
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+    for (int round = 0; round < 2; round++) begin
+      u_link.hold = 1'b1;
+      start = u_sb.requests;
+      if (round == 1) begin
+        for (int index = 0; index < 64 * slice_count; index++) read(5'd2, fresh_line(index % 8));
+        wait_requests(start + 64 * slice_count, 2000, "reads below the merged writes");
+      end
+      start = u_sb.requests;
+      merged_groups(5'd1, 64 * slice_count);
+      wait_requests(start + 64 * slice_count, 3000, "merged writes");
+      if (round == 1) begin
+        answered = u_sb.r_beats;
+        start = cycle;
+        u_link.release_first(64 * slice_count);
+        while (u_sb.r_beats < answered + 64 * slice_count && cycle - start < 3000) @(posedge clk);
+        wait_cycles(20);
+      end
+      while (u_link.held_count() > 0) begin
+        u_link.release_first(3);
+        wait_cycles(16);
+      end
+      u_link.hold = 1'b0;
+      wait_idle(3000, "merged writes drain");
+    end
+  endtask
+
+  task automatic merged_groups(logic [4:0] id, int words);
+    logic [47:0] addr;
+    for (int index = 0; index < words; index++) begin
+      addr = fresh_line(index % 8);
+      if (index % 6 == 2 || index % 6 == 3) begin
+        write(id, addr, 64'h0000_0000_0000_ffff);
+        write(id, addr, 64'h0000_ffff_ffff_0000);
+        write(id, addr, 64'hffff_0000_0000_0000);
+      end else begin
+        write(id, addr);
+      end
+    end
   endtask
 
   // 6. atomics and fences
@@ -739,12 +827,14 @@ module rmu_tb;
   endtask
 
   task automatic test_atomics();
+    int start;
+    int answered;
     logic [47:0] addr;
     logic [511:0] line;
     logic [511:0] data;
     logic [511:0] expected;
     logic [4:0] id;
-    max_cycles = 30000;
+    max_cycles = 40000;
     u_link.latency_min = 100;
     u_link.latency_max = 200;
     id = 5'd9;
@@ -828,6 +918,61 @@ module rmu_tb;
             ATOMIC_COMPARE);
     end
     wait_idle(4000, "atomics in every slice");
+
+    // An AtomicLoad on every tag of every slice. Held reads take all tags that reads may take; then
+    // in each round the oldest read of each slice is answered, an AtomicLoad takes the freed tag and
+    // completes, and a new held read takes the tag back.
+    u_link.latency_min = 1;
+    u_link.latency_max = 4;
+    u_link.hold = 1'b1;
+    for (int index = 0; index < rmu_pkg::SLICE_TAGS - 1; index++) begin
+      for (int slice = 0; slice < slice_count; slice++) read(5'(slice), fresh_line(slice));
+    end
+    wait_requests(u_sb.requests + (rmu_pkg::SLICE_TAGS - 1) * slice_count, 3000, "reads on every tag");
+    for (int round = 0; round < rmu_pkg::SLICE_TAGS - 1; round++) begin
+      answered = u_sb.r_beats;
+      start = cycle;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        check(u_link.release_tag(10'(u_sb.oldest_read_tag(5'(slice)))), "no held read to answer");
+      end
+      while (u_sb.r_beats < answered + slice_count && cycle - start < 200) @(posedge clk);
+      start = u_sb.requests;
+      for (int slice = 0; slice < slice_count; slice++) atomic_load(5'(16 + slice), 3'(slice));
+      wait_requests(start + slice_count, 200, "AtomicLoad on a freed tag");
+      for (int slice = 0; slice < slice_count; slice++) begin
+        check(u_link.release_tag(10'(u_sb.atomic_tag(5'(16 + slice)))), "no held AtomicLoad to answer");
+      end
+      for (int slice = 0; slice < slice_count; slice++) wait_id_idle(5'(16 + slice), 200);
+      start = u_sb.requests;
+      for (int slice = 0; slice < slice_count; slice++) read(5'(slice), fresh_line(slice));
+      wait_requests(start + slice_count, 200, "read taking the tag back");
+    end
+    u_link.hold = 1'b0;
+    u_link.release_all(1, 20);
+    wait_idle(4000, "AtomicLoad on every tag");
+
+    // A fenced read with reads behind it, while other IDs' reads stream with gaps, so that the
+    // parked reads leave in cycles in which another read is issued; then the same for writes.
+    u_link.latency_min = 100;
+    u_link.latency_max = 200;
+    u_axi.read_gap_pct = 20;
+    u_axi.write_gap_pct = 20;
+    for (int direction = 0; direction < 2; direction++) begin
+      traffic_on = 1'b1;
+      fork
+        background_traffic(0, 7, 0, direction == 0, direction == 1);
+      join_none
+      wait_cycles(100);
+      for (int count = 0; count < 24; count++) begin
+        if (direction == 0) read(5'd23, fresh_line(count % 8), 3'd6, count == 20 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+        else write(5'd24, fresh_line(count % 8), '1, count == 20 ? CACHE_DEVICE : CACHE_MODIFIABLE);
+      end
+      wait_id_idle(direction == 0 ? 5'd23 : 5'd24, 3000);
+      traffic_on = 1'b0;
+      wait_idle(3000, "fences in a stream with gaps");
+    end
+    u_axi.read_gap_pct = 0;
+    u_axi.write_gap_pct = 0;
 
     // atomics and fenced requests beside other IDs' streams
     u_link.latency_min = 250;

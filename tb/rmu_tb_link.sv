@@ -168,6 +168,13 @@ module rmu_tb_link
     held.delete();
   endfunction
 
+  function automatic void release_first(int count);
+    for (int index = 0; index < count && held.size() > 0; index++) begin
+      ready.push_back(held[0]);
+      void'(held.pop_front());
+    end
+  endfunction
+
   function automatic void release_shuffled();
     held.shuffle();
     foreach (held[index]) ready.push_back(held[index]);
