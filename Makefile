@@ -16,7 +16,13 @@ BUILD := $(BUILD_ROOT)/$(LEVEL)
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-SLICE_ABSTRACT := $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lef $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lib
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+
+# the routed slice's hand-off views, which the top is built on
+SLICE_HANDOFF := $(BUILD_ROOT)/$(SLICE)/handoff
+SLICE_VIEWS := $(SLICE_HANDOFF)/$(SLICE).lef $(SLICE_HANDOFF)/$(SLICE).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/$(SLICE)_$(corner).lib)
 
 # RTL files in the order of the design file, else the package first and then every other file
 DESIGN_FILE := $(if $(filter $(TOP),$(LEVEL)),design.json,designs/$(LEVEL).json)
@@ -32,7 +38,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 export FLOW_NETLIST := $(BUILD)/synth/netlist.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
-export SLICE_LEF := $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lef
+export SLICE_HANDOFF
+export SLICE_LEF := $(SLICE_HANDOFF)/$(SLICE).lef
 
 # synthesis settings; the top takes the hardened slice as a black box with its own timing model
 export SYNTH_TOP := $(LEVEL)
@@ -44,9 +51,9 @@ ifeq ($(LEVEL),$(SLICE))
 export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
 LEVEL_INPUTS :=
 else
-export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(BUILD_ROOT)/$(SLICE)/pnr/$(SLICE).lib
+export SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SLICE_HANDOFF)/$(SLICE)_slow.lib
 export SYNTH_BLACKBOXES := $(SLICE)
-LEVEL_INPUTS := $(SLICE_ABSTRACT)
+LEVEL_INPUTS := $(SLICE_VIEWS)
 endif
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of those inputs and the
@@ -80,10 +87,10 @@ $(FLOW_NETLIST): $(STAMPS)/synth
 	$(call run_step,synth,$(SYNTHESIZE) $(BUILD)/synth)
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/results.rpt
 
-# the slice's own make decides by its stamps whether its abstract is out of date
+# the slice's own make decides by its stamps whether its views are out of date
 ifneq ($(LEVEL),$(SLICE))
-$(SLICE_ABSTRACT) &: FORCE
-	$(MAKE) LEVEL=$(SLICE) abstract
+$(SLICE_VIEWS) &: FORCE
+	$(MAKE) LEVEL=$(SLICE) handoff
 endif
 
 # layout stages: name, script, checkpoint read, further inputs
@@ -102,13 +109,13 @@ $(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard fl
 $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
-$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl))
+$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)_clock.tcl)))
 $(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl flow/reports.tcl))
 $(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,flow/reports.tcl))
 $(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,flow/reports.tcl $(wildcard flow/$(LEVEL)_eco.tcl)))
 $(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,flow/reports.tcl))
 
-# the slice's abstract for the top, from its latest placement until routing exists
+# an abstract of the placed slice, for a look at the top before the slice is routed
 $(STAMPS)/abstract: $(PNR)/5_place.odb FORCE
 	$(call content_stamp,$(FLOW_COMMON) flow/abstract.tcl $(PNR)/5_place.odb)
 
@@ -116,17 +123,31 @@ $(PNR)/$(LEVEL).lef $(PNR)/$(LEVEL).lib &: $(STAMPS)/abstract
 	$(call run_step,abstract,$(LAYOUT) flow/abstract.tcl)
 
 # hand-off of the routed level: GDS, timing views by corner, each in a session of its own
+# The final stage writes the DEF, netlist, parasitics, constraints and LEF beside the views.
 STREAM = klayout -zz -r
-HANDOFF := $(BUILD)/handoff
-VIEW_CORNERS := slow typical fast
 HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)
+ifeq ($(LEVEL),$(SLICE))
+export STREAM_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export STREAM_MACRO_GDS :=
+else
+export STREAM_MACRO_LEFS := $(SLICE_HANDOFF)/$(SLICE).lef
+export STREAM_MACRO_GDS := $(SLICE_HANDOFF)/$(SLICE).gds
+endif
 
 $(PNR)/final.def: $(PNR)/10_final.odb
 
-$(PNR)/final.gds: $(PNR)/10_final.odb flow/stream_gds.py
+$(STAMPS)/gds: $(PNR)/10_final.odb FORCE
+	$(call content_stamp,flow/stream_gds.py $(PNR)/final.def $(STREAM_MACRO_LEFS) $(STREAM_MACRO_GDS))
+
+$(PNR)/final.gds: $(STAMPS)/gds
 	$(call run_step,gds,STREAM_DEF=$(PNR)/final.def STREAM_GDS=$@ $(STREAM) flow/stream_gds.py)
 
-$(HANDOFF)/$(LEVEL)_%.lib: $(PNR)/10_final.odb flow/views.tcl
+$(STAMPS)/view_%: $(PNR)/10_final.odb FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/views.tcl $(PNR)/10_final.odb $(HANDOFF)/$(LEVEL).spef)
+
+.PRECIOUS: $(STAMPS)/view_%
+
+$(HANDOFF)/$(LEVEL)_%.lib: $(STAMPS)/view_%
 	$(call run_step,view_$*,VIEW_CORNER=$* $(LAYOUT) flow/views.tcl)
 
 $(HANDOFF)/$(LEVEL).gds: $(PNR)/final.gds

@@ -34,10 +34,27 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Inputs that no cell reads (AXI fields outside the supported subset, unused link word bits) get no
+# budget once the tree is built, because the timer then takes an unread input whose delay has a
+# reference pin for an unconstrained endpoint.
+proc read_inputs {ports} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $ports
+  }
+  set read {}
+  foreach port $ports {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne {} && [get_pins -quiet -of_objects $net] ne {}} {
+      lappend read $port
+    }
+  }
+  return $read
+}
+
 # AXI port, west edge
-set axi_inputs [get_ports {axi_awvalid axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awcache
-  axi_awatomic axi_wvalid axi_wdata axi_wstrb axi_wlast axi_bready axi_arvalid axi_arid axi_araddr
-  axi_arlen axi_arsize axi_arburst axi_arcache axi_rready}]
+set axi_inputs [read_inputs [get_ports {axi_awvalid axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst
+  axi_awcache axi_awatomic axi_wvalid axi_wdata axi_wstrb axi_wlast axi_bready axi_arvalid axi_arid axi_araddr
+  axi_arlen axi_arsize axi_arburst axi_arcache axi_rready}]]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid axi_bresp axi_arready axi_rvalid
   axi_rid axi_rdata axi_rresp axi_rlast}]
 set_input_delay {*}$clk_outside -max 400 $axi_inputs
@@ -46,7 +63,7 @@ set_output_delay {*}$clk_outside -max 450 $axi_outputs
 set_output_delay {*}$clk_outside -min 0 $axi_outputs
 
 # link channels, east edge
-set link_inputs [get_ports {lreq_credit lrsp_valid lrsp_data}]
+set link_inputs [read_inputs [get_ports {lreq_credit lrsp_valid lrsp_data}]]
 set link_outputs [get_ports {lreq_valid lreq_data lrsp_credit}]
 set_input_delay {*}$clk_outside -max 500 $link_inputs
 set_input_delay {*}$clk_outside -min 0 $link_inputs
@@ -54,7 +71,7 @@ set_output_delay {*}$clk_outside -max 550 $link_outputs
 set_output_delay {*}$clk_outside -min 0 $link_outputs
 
 # register port, north edge
-set reg_inputs [get_ports {reg_req reg_we reg_addr reg_wdata}]
+set reg_inputs [read_inputs [get_ports {reg_req reg_we reg_addr reg_wdata}]]
 set reg_outputs [get_ports {reg_ack reg_rdata}]
 set_input_delay {*}$cfg_outside -max 4000 $reg_inputs
 set_input_delay {*}$cfg_outside -min 0 $reg_inputs
@@ -111,3 +128,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# scan_en and test_mode are timed from clk, so their paths into cfg_clk registers would fall under the
+# bound above. They change only in shift, where both clocks run at the shift period, so those paths get
+# the ten clk periods that the multicycle above gives them into clk registers.
+set_max_delay 10000 -ignore_clock_latency -from $test_controls -to [get_clocks cfg_clk]

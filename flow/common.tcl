@@ -20,8 +20,9 @@ foreach lef $macro_lefs {
 }
 
 # Liberty by corner: the slow one alone up to placement, and from the clock tree on also the fast one for
-# hold, where a stage sets timing_corners before sourcing this file. Flops come from the first Vt named. The
-# macros have a typical view only, which serves every corner.
+# hold, where a stage sets timing_corners before sourcing this file. Flops come from the first Vt named. A
+# level whose macros have a view per corner lists them in macro_libs_by_corner; otherwise macro_libs
+# serves every corner, as the SRAMs' typical view does.
 if {![info exists timing_corners]} {
   set timing_corners {slow}
 }
@@ -40,7 +41,11 @@ foreach corner $timing_corners {
       $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
       $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
   }
-  foreach lib [concat $liberty_files $macro_libs] {
+  set corner_macro_libs $macro_libs
+  if {[info exists macro_libs_by_corner]} {
+    set corner_macro_libs [dict get $macro_libs_by_corner $corner]
+  }
+  foreach lib [concat $liberty_files $corner_macro_libs] {
     if {[llength $timing_corners] > 1} {
       read_liberty -corner $corner $lib
     } else {

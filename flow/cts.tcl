@@ -55,6 +55,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $port_buffers ports take a buffer of their own"
 global_connect
+join_regions
 detailed_placement
 
 # macro clock pins off the tree
@@ -74,7 +75,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
+# A level may build its trees in a script of its own
+if {[file exists $flow_dir/${level}_clock.tcl]} {
+  source $flow_dir/${level}_clock.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
+}
 
 # Nets of the tree that reach register clock pins
 proc leaf_nets {} {
@@ -138,6 +144,81 @@ dict for {macro_name iterms} $macro_groups {
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
   puts "cts: $macro_name clocked from [$feed getName], beside leaf buffer [$best getName] [expr {$best_distance / double($dbu)}] um away"
   incr index
+}
+
+# Buffers, inverters and clock gates of the tree, and its nets, from the clock ports
+proc tree_cells {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set nets [dict create]
+  set cells {}
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ni {A CLK}} {
+        continue
+      }
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $cells [dict values $nets]]
+}
+lassign [tree_cells] tree_insts tree_nets
+
+# tree buffers by the nearest region
+# The tree builder gives each of its buffers the region of one of its sinks, which can lie across the die:
+# at the top the root buffer went to the south-west corner, 560 um away, and the legalizer took it there.
+# Each buffer and inverter of the tree joins the region nearest to where it was built instead; the clock
+# gates keep the region of the registers that they clock.
+set regrouped 0
+foreach inst $tree_insts {
+  set region [$inst getRegion]
+  if {$region eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  $region removeInst $inst
+  incr regrouped
+}
+if {$regrouped} {
+  join_regions
+}
+
+# tree kept as built
+# Repair sizes all cells together before routing. Where the tree is balanced against the insertion delay
+# of hardened blocks, a level sets keep_clock_tree, which holds every buffer, inverter and clock gate of
+# the tree, and its nets, as the tree builder left them.
+if {[info exists keep_clock_tree] && $keep_clock_tree} {
+  foreach inst $tree_insts {
+    $inst setDoNotTouch 1
+  }
+  foreach net $tree_nets {
+    $net setDoNotTouch 1
+  }
+  puts "cts: [llength $tree_insts] cells and [llength $tree_nets] nets of the tree kept as built"
 }
 
 # Ports are timed against the mean arrival of the built tree, so the constraints are read again

@@ -1,8 +1,14 @@
 # rmu: settings by stage
 
 set top rmu
-set macro_lefs [list $::env(SLICE_LEF)]
-set macro_libs [list [file rootname $::env(SLICE_LEF)].lib]
+
+# the routed slice's hand-off views, with a timing view per corner
+set macro_lefs [list $::env(SLICE_HANDOFF)/rmu_slice.lef]
+set macro_libs_by_corner [dict create]
+foreach corner {slow typical fast} {
+  dict set macro_libs_by_corner $corner [list $::env(SLICE_HANDOFF)/rmu_slice_$corner.lib]
+}
+set macro_libs [dict get $macro_libs_by_corner slow]
 set dont_use {*x1p*_ASAP7* DFFHQx4* SDFL* DFFL* DFFASR* ICGx*DC*}
 
 # floorplan
@@ -58,3 +64,20 @@ set place_density 0.62
 # one M7 track in four stays free for routing over the unit
 set m7_free_period 4
 set m7_free_phase 0
+
+# clock tree
+# The slices stay on the tree as sinks. Their views give the insertion delay of their own tree
+# (min_clock_tree_path and max_clock_tree_path on clk), which the tree builder counts, so a slice's clk
+# pin is reached that much earlier than a register of the top.
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 55
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_pins {}
+set keep_clock_tree 1
+set hold_margin 5
+
+# routing
+set route_start_setup_miss 20
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -15,25 +15,28 @@ source $flow_dir/reports.tcl
 # The register file's M4 obstruction stops 0.1 um inside its pin edge, and its supply stripes start
 # 0.048 um in. Where an M5 track lies over the pins, the router drops its via there and lays the M4
 # min-area patch inwards onto the stripes, which breaks their spacing. An M5 blockage over the pin
-# column makes it leave each pin on M4 and turn up outside the macro.
-lassign $pin_column_guard guard_master guard_layer guard_width
+# column makes it leave each pin on M4 and turn up outside the macro. A level without such macros sets
+# no guard.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set guard_layer [[ord::get_db_tech] findLayer $guard_layer]
-set guard_width [expr {round($guard_width * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $guard_master} {
-    continue
+if {[info exists pin_column_guard]} {
+  lassign $pin_column_guard guard_master guard_layer guard_width
+  set guard_layer [[ord::get_db_tech] findLayer $guard_layer]
+  set guard_width [expr {round($guard_width * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $guard_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] - $guard_width}]
+      set x1 [$box xMax]
+    } else {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + $guard_width}]
+    }
+    odb::dbObstruction_create $block $guard_layer $x0 [$box yMin] $x1 [$box yMax]
   }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set x0 [expr {[$box xMax] - $guard_width}]
-    set x1 [$box xMax]
-  } else {
-    set x0 [$box xMin]
-    set x1 [expr {[$box xMin] + $guard_width}]
-  }
-  odb::dbObstruction_create $block $guard_layer $x0 [$box yMin] $x1 [$box yMax]
 }
 
 detailed_route -output_drc $out_dir/8_route_drc.rpt -verbose 1

@@ -1,5 +1,6 @@
 # GDS of the routed design: the DEF read with the kit's layer map, and the cells' own layouts merged in
-#   klayout -zz -r flow/stream_gds.py   with STREAM_DEF, STREAM_GDS, PLATFORM_DIR and FLOW_LEVEL set
+#   klayout -zz -r flow/stream_gds.py   with STREAM_DEF, STREAM_GDS, PLATFORM_DIR and FLOW_LEVEL set, and
+#   STREAM_MACRO_LEFS and STREAM_MACRO_GDS naming the macros' views and the layouts of hardened blocks
 import os
 import sys
 
@@ -9,6 +10,8 @@ platform = os.environ["PLATFORM_DIR"]
 top_name = os.environ["FLOW_LEVEL"]
 def_file = os.environ["STREAM_DEF"]
 gds_file = os.environ["STREAM_GDS"]
+macro_lefs = os.environ.get("STREAM_MACRO_LEFS", "").split()
+block_layouts = os.environ.get("STREAM_MACRO_GDS", "").split()
 
 # The SRAM views have no layout in the kit, so they stay empty cells and are black boxes at sign-off
 empty_allowed = ("fakeram_256x64", "fakeregfile_128x64")
@@ -21,9 +24,7 @@ options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    f"{platform}/lef/fakeram_256x64.lef",
-    f"{platform}/lef/fakeregfile_128x64.lef",
-]
+] + macro_lefs
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -35,6 +36,29 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in ("L", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+
+# hardened blocks
+# A block's GDS holds its own copies of the cells. The cell already read is kept for each of them, so
+# no shape is doubled, and the block's cell takes the place of its LEF view under its own name.
+skip_known = pya.LoadLayoutOptions()
+skip_known.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for block_file in block_layouts:
+    block_reader = pya.Layout()
+    block_reader.read(block_file)
+    block_name = block_reader.top_cell().name
+    view = layout.cell(block_name)
+    if view is None:
+        print(f"stream: block {block_name} of {block_file} is not placed in {top_name}")
+        sys.exit(1)
+    view.name = f"{block_name}$view"
+    layout.read(block_file, skip_known)
+    block = layout.cell(block_name)
+    for parent_index in view.each_parent_cell():
+        for instance in list(layout.cell(parent_index).each_inst()):
+            if instance.cell_index == view.cell_index():
+                instance.cell_index = block.cell_index()
+    layout.delete_cell(view.cell_index())
+    print(f"stream: merged {block_name} from {block_file}")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

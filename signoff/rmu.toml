@@ -1,10 +1,14 @@
 include = "signoff/rmu.limits.toml"
 design = "design.json"
 
+# the build root of both levels, as make's BUILD_ROOT (signoff run ... -D build=build/trial)
+[vars]
+build = "build"
+
 [files]
-synth = "build/rmu/synth/netlist.v"
-def = "build/rmu/pnr/final.def"
-gds = "build/rmu/pnr/final.gds"
+synth = "$build/rmu/synth/netlist.v"
+def = "$build/rmu/pnr/final.def"
+gds = "$build/rmu/pnr/final.gds"
 
 [[mode]]
 name = "func"
@@ -51,9 +55,9 @@ output_ns = [0.0, 4.0]
 # slice partition, hardened once and placed eight times
 [[macro]]
 name = "rmu_slice"
-lef = "build/rmu_slice/pnr/rmu_slice.lef"
-gds = "build/rmu_slice/pnr/final.gds"
-lib = { slow = "build/rmu_slice/pnr/rmu_slice_slow.lib", typical = "build/rmu_slice/pnr/rmu_slice_typical.lib", fast = "build/rmu_slice/pnr/rmu_slice_fast.lib" }
+lef = "$build/rmu_slice/handoff/rmu_slice.lef"
+gds = "$build/rmu_slice/handoff/rmu_slice.gds"
+lib = { slow = "$build/rmu_slice/handoff/rmu_slice_slow.lib", typical = "$build/rmu_slice/handoff/rmu_slice_typical.lib", fast = "$build/rmu_slice/handoff/rmu_slice_fast.lib" }
 
 # memories inside the slice
 [[macro]]
