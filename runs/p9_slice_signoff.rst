@@ -65,3 +65,18 @@ selection's pointer compare (8), the tag class compare of an atomic with data (1
 buffer's reset and oldest-entry choice (27, 95) and the egress's atomic issue rule (7, new logic). They
 are bench weaknesses, and the slice's draw stays open until the bench catches them. The record check
 wrote 43 figures to ``runs/signoff.csv``.
+
+Second whole run
+----------------
+
+With the sharper bench (commit a1abbe5) the slice was signed off whole again on the same layout, in
+56 minutes. Every check passed, the mutant draw with 26 of 30 (86.7%) and 19 of 20 in control, and
+coverage with 100% of lines and 99.4% of branches. The run still reported one failure::
+
+    FAIL  mutants      2 of 3 items passed, 2879 s
+            fail pending/*: nothing fails under the pending row rmu_slice:mutants: remove the row
+    SIGNOFF FAIL rmu_slice (not signed off): 26 passed; failed: mutants
+
+The pending list was read when the run started, and still held the row for the draw that now passes.
+The row was removed in the next commit; a whole run on that commit has not been made, so the slice is
+not yet signed off.

@@ -119,3 +119,14 @@ stage did not produce the figure.
      - 0
      - 13,468 / 53.3%
      - :doc:`p9_slice_signoff`
+   * - P10
+     - top
+     - 204feb5
+     - global route (stopped by the gate)
+     - -505
+     - --
+     - --
+     - 17,629 edges
+     - --
+     - --
+     - :doc:`p10_top_route`
