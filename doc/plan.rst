@@ -243,6 +243,10 @@ W x H near 25,300 um2 gives W = 83.7 um and H = 304 um. On the site grid the sli
 788.4 x 394.2 um, 2.0 to 1: slices at x = 31.248 + 91.728 i um (channels of 8.03 um), y = 45.12 um,
 strips of 45 um north and south and 31 um west and east.
 
+These outlines are fixed at RTL freeze: the slice is 83.7 x 304.02 um (25,446 um2) and the die 788.4 x
+394.2 um (310,787 um2), 2.0 to 1 with its long side west to east. With the atomic RTL the slice starts
+at 50.4% utilization after global placement (run P9).
+
 Inside a slice the ROB macros stand in two columns flush with the west edge (mirrored) and the east edge,
 from 24 um above the south edge up to 108 um, with their pins facing the middle. The two ORT macros
 sit on top of the ROB columns (108 to 142 um), also flush. A 24 um band below the ROB holds the

@@ -9,32 +9,38 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 
 ![The top placed: eight slices between the north and south strips (run P7)](runs/rmu_placed.png)
 
-The design is **not signed off**. The slice is routed to GDS with timing met at both corners, no router
-marker and no yield-rule violation; its sign-off run fails only its static drop (0.531% against 0.5%),
-and its function checks have not yet run inside a whole run. The top reaches detailed placement, where
-it misses 1.0 GHz by 32 ps, within the margin set for placement. Open items stand in `signoff/pending`.
+The design is **not signed off**. The slice is routed to GDS and passed every check of a whole sign-off
+run (run P9) except one pending row that had gone stale, which is now removed; that run has not been
+repeated on the final commit. The top is built on the slice's views through its clock tree, and its
+global routing still overflows over the middle slices (run P10), so it has no detailed routing, GDS
+or sign-off run yet. Open items stand in `signoff/pending`.
+
+**RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
+change needs a reason from a report, a review or a failing test, recorded with the change. The slice
+outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 um2, 2.0:1, west to east).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice routed: setup +12.4 ps (SS), hold +7.3 ps (FF); top placed: -32.1 ps | P8 f7c13a6; P7 e06e59f |
-| Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, 10aba22 |
-| AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, 10aba22 |
-| Tags outstanding | 1,000 or more | 1,016 | bench `workload`, 10aba22 |
-| One ID alone | same rates | 98.9 and 98.7, 1,022 tags | bench `single_id`, 10aba22 |
-| Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, 10aba22 |
-| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, 10aba22 |
-| Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, 10aba22 |
-| Cells | about 26,000 per slice, 16,000 top | 54,091 per slice, 43,137 top (synthesis) | P4, P7 |
-| Slice start utilization | 52% | 49.5% | P4 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um | P5 |
-| SLVT share | 35% of cells or less | slice 16.0%, top 28.7% | P1, P2 |
-| DRC and LVS | clean | slice: no router marker, sign-off DRC and LVS pass | P8 |
-| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | top draw: 26 of 30, 17 of 20 | bench, c34ca76 |
-| Clock skew and insertion | 100 ps, 595 ps | slice alone: 28 ps skew, 227 to 309 ps insertion at SS; top tree not built | P8 |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.531% (misses); top not yet run | P8 |
-| Yield rules | zero violations on every routed database | slice routed: zero; top not routed | P8 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top: -505 ps at global route | P9; P10 |
+| Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
+| AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
+| Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
+| One ID alone | same rates | 98.9 and 98.7, 1,022 tags | bench `single_id`, P9 |
+| Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
+| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
+| Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top about 44,200 | P9, P10 |
+| Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`) | P7 |
+| SLVT share | 35% of cells or less | slice 18.9%; top 42.9% placed (misses) | P9, P7 |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top not routed | P9 |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.5% | P9, bench |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 26 of 30, 19 of 20; top 27 of 30, 19 of 20 | P9, bench |
+| Clock skew and insertion | 100 ps, 595 ps | slice alone: 15 ps skew, 275 ps latency; across levels not yet measured on a routed top | P9 |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top not routed | P9 |
+| Yield rules | zero violations on every routed database | slice routed: zero; top not routed | P9 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
@@ -64,7 +70,8 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
 
     bash .ci/run                       # the test command: what CI runs on every landing
     make LEVEL=rmu_slice handoff       # the slice to GDS and its timing views
-    make LEVEL=rmu place               # the top through detailed placement, against the slice's abstract
+    make LEVEL=rmu global_route        # the top on the routed slice's views, up to global routing
+    make targets targets-fault         # the own checks of the targets that sign-off does not measure
     make signoff                       # every level, its sign-off run and the project's own checks
     make xcheck                        # four-state run: no control output unknown after reset
     make LEVEL=rmu_slice scan-sim      # shift simulation through every scan chain of a placed level
