@@ -32,3 +32,10 @@ vertically. The nets there are the link word chains and the link request unit's,
 strip for the link region at the upper east edge. That trial was dropped, and the next run should keep
 those nets in the strips (a blockage over the slices for horizontal detours, or the link region moved
 up into the north strip).
+
+Also open on the top: on global-route RC the tree gives the top's registers 448 to 580 ps and the
+slice pins 220 to 281 ps, which misses the 100 ps skew across levels; leaves under clock gates reach 90
+to 103 ps of slew in the tree builder's estimate; the OR-chain rebuild has been compared with the
+synthesized netlist only by truth tables at its 3,712 consumer pins, not yet by sign-off's equivalence
+check; the merge of the slice's GDS into the top's has not run on the top; and the scan shift
+simulation takes no build root, so it has not run on this top.
