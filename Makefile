@@ -40,6 +40,9 @@ export FLOW_NETLIST := $(BUILD)/synth/netlist.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export SLICE_HANDOFF
 export SLICE_LEF := $(SLICE_HANDOFF)/$(SLICE).lef
+# ROUTE_UNMET=1 lets a first pass go on to detailed routing from a global route that misses timing
+ROUTE_UNMET ?= 0
+export FLOW_ROUTE_UNMET := $(ROUTE_UNMET)
 
 # synthesis settings; the top takes the hardened slice as a black box with its own timing model
 export SYNTH_TOP := $(LEVEL)
@@ -110,7 +113,14 @@ $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)_clock.tcl)))
-$(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl flow/reports.tcl))
+# the setting above is an input of global routing, so that a stage routed on under it is redone without it
+$(BUILD)/route_unmet.setting: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(ROUTE_UNMET) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+
+$(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl flow/reports.tcl $(BUILD)/route_unmet.setting))
+$(STAMPS)/7_global_route: $(BUILD)/route_unmet.setting
 $(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,flow/reports.tcl))
 $(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,flow/reports.tcl $(wildcard flow/$(LEVEL)_eco.tcl)))
 $(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,flow/reports.tcl))
@@ -238,9 +248,9 @@ scan-sim:
 	$(SCAN_SIM) $(LEVEL)
 scan-sim-fault:
 	@if $(SCAN_SIM) $(LEVEL) $(SCAN_FAULT); then echo "scan-sim passed a broken chain"; exit 1; fi
-	@awk -v broken=$(word 1,$(SCAN_FAULT)) -v chains=$$(wc -l < build/scan_sim/$(LEVEL)-fault/chains.txt) \
+	@awk -v broken=$(word 1,$(SCAN_FAULT)) -v chains=$$(wc -l < $(BUILD_ROOT)/scan_sim/$(LEVEL)-fault/chains.txt) \
 	  '$$1 == "chain" { if ($$NF == "FAIL") { hit += ($$2 == broken); other += ($$2 != broken) } else if ($$NF == "PASS") passed++ } \
-	  END { exit !(hit == 1 && other == 0 && passed == chains - 1) }' build/scan_sim/$(LEVEL)-fault/scan_sim.log \
+	  END { exit !(hit == 1 && other == 0 && passed == chains - 1) }' $(BUILD_ROOT)/scan_sim/$(LEVEL)-fault/scan_sim.log \
 	  || { echo "scan-sim failed, but not on chain $(word 1,$(SCAN_FAULT)) alone"; exit 1; }
 	@echo "scan-sim-fault: chain $(word 1,$(SCAN_FAULT)) failed alone"
 

@@ -29,6 +29,9 @@ set control_length 80
 set answer_corner 100
 set receive_corner 80
 set arbiter_length 40
+# the link region's part of the north strip, above the east slice, which holds the link word's middle
+# register beside the link request register
+set link_north_length 90
 set return_length 60
 set tap_distance 25
 

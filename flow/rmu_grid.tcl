@@ -22,10 +22,12 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7}
+# The default cut array between the M6 and M7 straps stands its vias 34 nm apart, where the rule wants
+# 45 nm (V6 spacing), so they get a pitch of their own, in the slices' grid too.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name slices -macro -cells [list $slice_master] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M6 M7}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

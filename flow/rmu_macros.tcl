@@ -311,8 +311,7 @@ proc chain_or_bus {prefix consumer_x strip_y} {
 }
 
 set slice_top [expr {[lindex $slice_origin 1] + [[[ord::get_db] findMaster $slice_master] getHeight] / double($dbu)}]
-chain_or_bus egr_data [expr {([lindex $die_area 0] + [lindex $die_area 2]) / 2}] \
-  [expr {($slice_top + [lindex $core_area 3]) / 2}]
+chain_or_bus egr_data [lindex $core_area 2] [expr {($slice_top + [lindex $core_area 3]) / 2}]
 chain_or_bus rdat_data [lindex $core_area 0] [expr {([lindex $core_area 1] + [lindex $slice_origin 1]) / 2}]
 
 # Units by region
@@ -345,15 +344,16 @@ set arbiter_x0 [expr {$die_middle_x - $arbiter_length / 2}]
 set arbiter_x1 [expr {$die_middle_x + $arbiter_length / 2}]
 set return_x0 [expr {$die_middle_x - $return_length / 2}]
 set return_x1 [expr {$die_middle_x + $return_length / 2}]
+set link_north_x0 [expr {$core_x1 - $link_north_length}]
 
 # region, units, boxes
 set unit_regions [list \
   ingress {u_ingress} [list [list $core_x0 $die_middle_y $west_x1 $north_y0]] \
   front {u_read_fence u_write_fence u_steering} [list [list $core_x0 $north_y0 $front_x1 $core_y1]] \
   control {u_registers u_reset} [list [list $front_x1 $north_y0 $control_x1 $core_y1]] \
-  broadcast {} [list [list $control_x1 $north_y0 $arbiter_x0 $core_y1] [list $arbiter_x1 $north_y0 $core_x1 $core_y1]] \
+  broadcast {} [list [list $control_x1 $north_y0 $arbiter_x0 $core_y1] [list $arbiter_x1 $north_y0 $link_north_x0 $core_y1]] \
   egress {u_egress} [list [list $arbiter_x0 $north_y0 $arbiter_x1 $core_y1]] \
-  link {u_link_request} [list [list $east_x0 $die_middle_y $core_x1 $north_y0]] \
+  link {u_link_request} [list [list $east_x0 $die_middle_y $core_x1 $north_y0] [list $link_north_x0 $north_y0 $core_x1 $core_y1]] \
   receive {u_distributor} \
     [list [list $east_x0 $south_y1 $core_x1 $die_middle_y] [list $receive_x0 $core_y0 $core_x1 $south_y1]] \
   return {u_return u_error} [list [list $return_x0 $core_y0 $return_x1 $south_y1]] \
@@ -361,12 +361,10 @@ set unit_regions [list \
   answer {u_read_output u_write_output} \
     [list [list $core_x0 $south_y1 $west_x1 $die_middle_y] [list $core_x0 $core_y0 $answer_x1 $south_y1]]]
 
-# Parts of a unit that stand apart from it, by the names of their registers. The middle register of the
-# link word bus sits with the egress arbiter at the middle of the north strip, halfway between the outer
-# slices and the link request register. The distributor's status registers sit with the return arbiter
-# at the middle of the south strip, halfway between the receive buffer and the register block.
+# Parts of a unit that stand apart from it, by the names of their registers. The distributor's status
+# registers sit with the return arbiter at the middle of the south strip, halfway between the receive
+# buffer and the register block.
 set part_regions [list \
-  {^\\?u_link_request[.]middle_} egress \
   {^\\?u_distributor[.]status_} return]
 
 set unit_of [dict create]

@@ -46,8 +46,16 @@ report_stage 7_global_route
 # Detailed routing starts only from timing that is nearly met and hold that is met
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
+# A first pass may route on with the miss written in its log (make ROUTE_UNMET=1), so that the later
+# stages and the sign-off run can be tried on it.
 if {$setup_slack < -$route_start_setup_miss || $hold_slack < 0} {
-  error [format "global route: setup WNS %.1f ps, hold WNS %.1f ps; detailed routing needs setup within %s ps and hold met" \
+  # kept for study of the paths and the routes, under a name that no later stage reads
+  save_stage 7_global_route_unmet
+  set message [format "global route: setup WNS %.1f ps, hold WNS %.1f ps; detailed routing needs setup within %s ps and hold met" \
     $setup_slack $hold_slack $route_start_setup_miss]
+  if {$::env(FLOW_ROUTE_UNMET) ne "1"} {
+    error $message
+  }
+  puts "$message; routed on as asked (ROUTE_UNMET=1)"
 }
 save_stage 7_global_route
