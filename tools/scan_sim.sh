@@ -3,6 +3,8 @@
 #   tools/scan_sim.sh LEVEL                  rmu_slice or rmu
 #   tools/scan_sim.sh LEVEL CHAIN OTHER      on a copy whose chain CHAIN reads chain OTHER's net at
 #                                            its middle stage (a bad input, which must fail)
+# SCAN_BUILD_ROOT names the build folder (build by default); the top reads the slice's placed DEF and
+# chain report from there, and the slice's LEF from its hand-off views, which the top is built on.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,10 +17,13 @@ platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 nldm=$platform/lib/NLDM
 threads=${SCAN_THREADS:-4}
 simulator=${SCAN_SIMULATOR:-poppy}
-pnr=build/$level/pnr
-out=build/scan_sim/$level
+build_root=${SCAN_BUILD_ROOT:-build}
+pnr=$build_root/$level/pnr
+slice_pnr=$build_root/rmu_slice/pnr
+slice_lef=$build_root/rmu_slice/handoff/rmu_slice.lef
+out=$build_root/scan_sim/$level
 if [[ -n "$fault_chain" ]]; then
-  out=build/scan_sim/$level-fault
+  out=$build_root/scan_sim/$level-fault
 fi
 
 fail() {
@@ -31,7 +36,7 @@ def=$pnr/5_place.def
 report=$pnr/scan_chains.rpt
 inputs=("$def" "$report" tests/scan/rmu_scan_tb.sv tests/scan/rmu_scan_cells.v tests/scan/scan_netlist.tcl)
 if [[ $level == rmu ]]; then
-  inputs+=(build/rmu_slice/pnr/rmu_slice.lef build/rmu_slice/pnr/5_place.def build/rmu_slice/pnr/scan_chains.rpt)
+  inputs+=("$slice_lef" "$slice_pnr/5_place.def" "$slice_pnr/scan_chains.rpt")
 fi
 for input in "${inputs[@]}"; do
   [[ -e $input ]] || fail "missing input $input"
@@ -44,7 +49,7 @@ start=$(date +%s)
 # Netlists from the placed DEFs, through OpenROAD; the tap cells have no function and are left out
 write_netlist() {
   PLATFORM_DIR=$platform SCAN_LEVEL=$1 SCAN_DEF=$2 SCAN_NETLIST=$3 SCAN_FAULT="$4" \
-    SLICE_LEF=build/rmu_slice/pnr/rmu_slice.lef \
+    SLICE_LEF=$slice_lef \
     timeout 600 openroad -no_init -exit tests/scan/scan_netlist.tcl > "${3%.v}.log" 2>&1 \
     || { tail -5 "${3%.v}.log"; fail "netlist not written, log in ${3%.v}.log"; }
   grep "scan netlist:" "${3%.v}.log"
@@ -52,7 +57,7 @@ write_netlist() {
 write_netlist "$level" "$def" "$out/netlist.v" "$fault_chain $fault_other"
 netlists=("$out/netlist.v")
 if [[ $level == rmu ]]; then
-  write_netlist rmu_slice build/rmu_slice/pnr/5_place.def "$out/slice_netlist.v" ""
+  write_netlist rmu_slice "$slice_pnr/5_place.def" "$out/slice_netlist.v" ""
   netlists+=("$out/slice_netlist.v")
 fi
 
@@ -82,9 +87,9 @@ read_chains() {
 if [[ $level == rmu ]]; then
   slices=$(grep -c "^ rmu_slice " "$out/netlist.v")
   [[ $slices -gt 0 ]] || fail "no slice instance in the top's netlist"
-  slice_chains=$(awk '$1 == "chain"' build/rmu_slice/pnr/scan_chains.rpt | wc -l)
+  slice_chains=$(awk '$1 == "chain"' "$slice_pnr/scan_chains.rpt" | wc -l)
   for (( slice = 0; slice < slices; slice++ )); do
-    read_chains build/rmu_slice/pnr/scan_chains.rpt $(( slice * slice_chains )) >> "$out/chains.txt" \
+    read_chains "$slice_pnr/scan_chains.rpt" $(( slice * slice_chains )) >> "$out/chains.txt" \
       || fail "chain report of the slice not read"
   done
 fi

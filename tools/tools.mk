@@ -34,7 +34,7 @@ EQUIVALENCE = tools/eqcheck/run.sh
 XCHECK = tools/xcheck.sh
 
 # shift simulation through the scan chains of a placed level
-SCAN_SIM = SCAN_THREADS=$(THREADS) tools/scan_sim.sh
+SCAN_SIM = SCAN_THREADS=$(THREADS) SCAN_BUILD_ROOT=$(BUILD_ROOT) tools/scan_sim.sh
 
 # one run of the top's bench outside sign-off
 BENCH_RUN = tools/bench_run.sh
