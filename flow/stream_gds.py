@@ -76,5 +76,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(gds_file)
+# without the writer's dates, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+merged.write(gds_file, options)
 print(f"stream: wrote {gds_file} with {merged.cells()} cells")

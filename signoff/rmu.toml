@@ -58,6 +58,7 @@ name = "rmu_slice"
 lef = "$build/rmu_slice/handoff/rmu_slice.lef"
 gds = "$build/rmu_slice/handoff/rmu_slice.gds"
 lib = { slow = "$build/rmu_slice/handoff/rmu_slice_slow.lib", typical = "$build/rmu_slice/handoff/rmu_slice_typical.lib", fast = "$build/rmu_slice/handoff/rmu_slice_fast.lib" }
+report = "$build/signoff/rmu_slice/report.json"
 
 # memories inside the slice
 [[macro]]

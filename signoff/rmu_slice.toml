@@ -1,10 +1,14 @@
 include = "signoff/rmu_slice.limits.toml"
 design = "designs/rmu_slice.json"
 
+# the build root, as make's BUILD_ROOT (signoff run ... -D build=build/trial --out build/trial/signoff/rmu_slice)
+[vars]
+build = "build"
+
 [files]
-synth = "build/rmu_slice/synth/netlist.v"
-def = "build/rmu_slice/pnr/final.def"
-gds = "build/rmu_slice/pnr/final.gds"
+synth = "$build/rmu_slice/synth/netlist.v"
+def = "$build/rmu_slice/pnr/final.def"
+gds = "$build/rmu_slice/pnr/final.gds"
 
 [[mode]]
 name = "func"
