@@ -92,8 +92,12 @@ $(FLOW_NETLIST): $(STAMPS)/synth
 
 # the slice's own make decides by its stamps whether its views are out of date
 ifneq ($(LEVEL),$(SLICE))
+# SLICE_REMAKE=0 takes the slice's views as they stand, for instance while a sign-off run reads them
+SLICE_REMAKE ?= 1
+ifeq ($(SLICE_REMAKE),1)
 $(SLICE_VIEWS) &: FORCE
 	$(MAKE) LEVEL=$(SLICE) handoff
+endif
 endif
 
 # layout stages: name, script, checkpoint read, further inputs

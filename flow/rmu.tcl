@@ -83,4 +83,7 @@ set hold_margin 5
 
 # routing
 set route_start_setup_miss 20
+# While the top misses setup by hundreds of ps, one round of repair on its routed wires rerouted 16,000
+# nets from 217,000 violations; repair stays at global routing until the misses are small.
+set routed_repair 0
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

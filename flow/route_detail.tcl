@@ -43,8 +43,12 @@ detailed_route -output_drc $out_dir/8_route_drc.rpt -verbose 1
 
 # repair on extracted wires; each round is routed and extracted again, and kept only if it gains
 set rcx_rules $platform/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -output_drc $out_dir/8_route_drc.rpt]
+if {![info exists routed_repair] || $routed_repair} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
+    -route_args [list -output_drc $out_dir/8_route_drc.rpt]
+} else {
+  puts "route: no repair on the routed wires at this level"
+}
 
 filler_placement $filler_cells
 global_connect
