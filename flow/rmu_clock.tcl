@@ -21,7 +21,17 @@ set middle_x [expr {([lindex $die_area 0] + [lindex $die_area 2]) / 2}]
 set north_y [expr {($slice_y1 + [lindex $core_area 3]) / 2}]
 set south_y [expr {([lindex $core_area 1] + $slice_y0) / 2}]
 
+# The link region (the east end of the north strip and the upper east strip) holds the middle and link
+# request registers, about 1,300 of them, and gets a side of its own. In the north-east side they
+# shared a tap with the egress arbiter 300 um away, and the routed tree reached them 340 ps after the
+# slices' registers (run P11).
+set link_x0 [expr {[lindex $core_area 2] - $link_north_length}]
+set middle_y [expr {([lindex $die_area 1] + [lindex $die_area 3]) / 2}]
+
 proc clock_side {x y} {
+  if {($y >= $::slice_y1 && $x >= $::link_x0) || ($x >= $::slice_x1 && $y >= $::middle_y)} {
+    return link
+  }
   if {$y >= $::slice_y1} {
     return [expr {$x < $::middle_x ? "north_west" : "north_east"}]
   }
@@ -34,7 +44,7 @@ proc clock_side {x y} {
 # A buffer of the tree at a point (um), on a new net that it drives
 proc clock_buffer {name x y input_net} {
   set buffer [odb::dbInst_create $::block $::tap_master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "${name}_y"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net

@@ -257,7 +257,7 @@ proc chain_or_bus {prefix consumer_x strip_y} {
         set net [lindex $input_nets [lindex $side 0 0]]
         foreach item [lrange $side 1 end] {
           set name "${prefix}_chain_${bit_index}_[incr roots_made]"
-          set next [odb::dbNet_create $::block $name]
+          set next [odb::dbNet_create $::block "${name}_y"]
           lassign [[[lindex $slice_insts [lindex $item 0]] findITerm $bit] getAvgXY] found pin_x
           chain_gate $or_master $name $net [lindex $input_nets [lindex $item 0]] $next \
             [list [expr {$pin_x / double($::dbu)}] $strip_y]
