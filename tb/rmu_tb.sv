@@ -100,6 +100,19 @@ module rmu_tb;
   int slice_count = 8;
   int id_count = 32;
 
+  // answers at the AXI port per ID, for directed checks
+  int r_seen[32];
+  int b_seen[32];
+  logic [511:0] r_last[32];
+
+  always @(posedge clk) begin
+    if (rst_n && axi_rvalid === 1'b1 && axi_rready) begin
+      r_seen[axi_rid]++;
+      r_last[axi_rid] = axi_rdata;
+    end
+    if (rst_n && axi_bvalid === 1'b1 && axi_bready) b_seen[axi_bid]++;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == max_cycles && !done) begin
@@ -826,6 +839,227 @@ module rmu_tb;
     wait_idle(5000, what);
   endtask
 
+  // Reads of IDs 0 to 7 to one slice, keeping up to four queued at the AXI port
+  task automatic slice_reads(int slice);
+    while (traffic_on) begin
+      @(posedge clk);
+      if (!rst_n) continue;
+      while (u_axi.read_queue.size() < 4) read(5'($urandom_range(7, 0)), fresh_line(slice));
+    end
+  endtask
+
+  // Atomics that return data, to slice 5 on IDs 16 to 23, while reads of other IDs stream into the
+  // same slice. The slice then has a read and an atomic to issue in one cycle, and takes turns. For
+  // the last three rounds the link takes only about every other word, so that the slice's read queue
+  // stays full and every atomic meets a waiting read. Each atomic must give exactly one R, with the
+  // line as it was before the atomic on its strobed lanes, and exactly one B.
+  task automatic atomics_beside_reads();
+    logic [47:0] addr[8];
+    logic [63:0] strb[8];
+    logic [4:0] id;
+    int r_start[8];
+    int b_start[8];
+    int errors_before;
+    int issued;
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+    for (int index = 0; index < 8; index++) begin
+      r_start[index] = r_seen[16 + index];
+      b_start[index] = b_seen[16 + index];
+    end
+    traffic_on = 1'b1;
+    fork
+      slice_reads(5);
+    join_none
+    wait_cycles(50);
+    issued = 0;
+    errors_before = errors;
+    for (int round = 0; round < 6 && errors == errors_before; round++) begin
+      if (round == 3) u_link.forward_pct = 50;
+      for (int index = 0; index < 8; index++) begin
+        id = 5'(16 + index);
+        addr[index] = fresh_line(5);
+        if (round % 3 == 2) begin
+          strb[index] = 64'hffff << 32;
+          write(id, addr[index] | 48'h20, strb[index], CACHE_MODIFIABLE, 8'd0, BURST_INCR, ATOMIC_COMPARE);
+        end else begin
+          strb[index] = 64'hff00;
+          write(id, addr[index] | 48'h8, strb[index], CACHE_MODIFIABLE, 8'd0, BURST_INCR,
+                round % 3 == 0 ? ATOMIC_LOAD_ADD : ATOMIC_SWAP);
+        end
+        issued++;
+      end
+      for (int index = 0; index < 8; index++) wait_id_idle(5'(16 + index), 2000);
+      wait_cycles(2);
+      for (int index = 0; index < 8; index++) begin
+        id = 5'(16 + index);
+        check(r_seen[id] - r_start[index] == round + 1 && b_seen[id] - b_start[index] == round + 1,
+              $sformatf("atomic beside reads, ID %0d round %0d: %0d R and %0d B, expected %0d of each",
+                        id, round, r_seen[id] - r_start[index], b_seen[id] - b_start[index], round + 1));
+        check(r_last[id] == (line_init(addr[index][47:6]) & byte_mask(strb[index])),
+              $sformatf("atomic beside reads, ID %0d round %0d: R data is not the line before the atomic",
+                        id, round));
+      end
+    end
+    traffic_on = 1'b0;
+    u_link.forward_pct = 100;
+    wait_idle(3000, "atomics beside reads");
+
+    // no answer twice, once everything has drained
+    for (int index = 0; index < 8; index++) begin
+      id = 5'(16 + index);
+      check(r_seen[id] - r_start[index] == 6 && b_seen[id] - b_start[index] == 6,
+            $sformatf("atomics beside reads: ID %0d has %0d R and %0d B after draining, expected 6 of each",
+                      id, r_seen[id] - r_start[index], b_seen[id] - b_start[index]));
+    end
+    $display("atomics beside reads: %0d atomics to slice 5", issued);
+  endtask
+
+  // Full-line writes of IDs 0 to 7 to one slice, keeping up to two queued at the AXI port
+  task automatic slice_writes(int slice);
+    while (traffic_on) begin
+      @(posedge clk);
+      if (!rst_n) continue;
+      while (u_axi.write_queue.size() < 2) write(5'($urandom_range(7, 0)), fresh_line(slice));
+    end
+  endtask
+
+  // AtomicSwaps to slice 6 while other IDs' writes stream into it, each between two full-line
+  // writes of another ID to its line. The atomic then often arrives in the cycle in which the write
+  // queue moves, and must still issue after the write ahead of it and before the one behind it.
+  // With the link taking about every other word in the second round, the write queue stays full.
+  // The swap's R must hold the first write's data, and the line must end with the second's.
+  task automatic atomics_beside_writes();
+    logic [47:0] addr[8];
+    logic [511:0] data[8];
+    logic [4:0] id;
+    int r_start[8];
+    int b_start[8];
+    int errors_before;
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+    for (int index = 0; index < 8; index++) begin
+      r_start[index] = r_seen[16 + index];
+      b_start[index] = b_seen[16 + index];
+    end
+    traffic_on = 1'b1;
+    fork
+      slice_writes(6);
+    join_none
+    wait_cycles(50);
+    errors_before = errors;
+    for (int round = 0; round < 2 && errors == errors_before; round++) begin
+      if (round == 1) u_link.forward_pct = 50;
+      for (int index = 0; index < 8; index++) begin
+        addr[index] = fresh_line(6);
+        data[index] = write_pattern(4000 + 8 * round + index);
+        write_data(5'(8 + index), addr[index], data[index], '1);
+        write_data(5'(16 + index), addr[index] | 48'h8, write_pattern(4100 + 8 * round + index), 64'hff00,
+                   BURST_INCR, ATOMIC_SWAP);
+        write_data(5'(8 + index), addr[index], write_pattern(4200 + 8 * round + index), '1);
+        wait_cycles(int'($urandom_range(12, 4)));
+      end
+      for (int index = 0; index < 8; index++) wait_id_idle(5'(16 + index), 2000);
+      wait_cycles(2);
+      for (int index = 0; index < 8; index++) begin
+        id = 5'(16 + index);
+        check(r_seen[id] - r_start[index] == round + 1 && b_seen[id] - b_start[index] == round + 1,
+              $sformatf("atomic beside writes, ID %0d round %0d: %0d R and %0d B, expected %0d of each",
+                        id, round, r_seen[id] - r_start[index], b_seen[id] - b_start[index], round + 1));
+        check(r_last[id] == (data[index] & byte_mask(64'hff00)),
+              $sformatf("atomic beside writes, ID %0d round %0d: R data is not the write ahead of it", id, round));
+      end
+      for (int index = 0; index < 8; index++) wait_id_idle(5'(8 + index), 2000);
+      for (int index = 0; index < 8; index++) begin
+        check(u_link.read_line(addr[index][47:6]) == write_pattern(4200 + 8 * round + index),
+              $sformatf("atomic beside writes, round %0d: line %0d does not end with the write behind the atomic",
+                        round, index));
+      end
+    end
+    traffic_on = 1'b0;
+    u_link.forward_pct = 100;
+    wait_idle(3000, "atomics beside writes");
+  endtask
+
+  // An AtomicSwap to a line while writes of other IDs to that line wait in its slice's write
+  // queue. The link takes no words, so the first write holds the slice's word register and the
+  // others queue behind it, with a write to another line among them. The last write has the next
+  // number of the partial write ahead of the atomic, so it could merge with it if it overtook the
+  // atomic. The link must see the line's words in AW order, and the swap must return the line as
+  // the three writes ahead of it left it.
+  task automatic atomic_behind_line_writes();
+    logic [47:0] addr;
+    logic [47:0] other;
+    logic [511:0] data[5];
+    logic [63:0] strb[5];
+    logic [4:0] ids[5];
+    logic [511:0] line;
+    logic [511:0] returned;
+    logic [1:0] expected_opcodes[$];
+    logic [1:0] seen_opcodes[$];
+    int r_before;
+    int b_before[32];
+    int earlier;
+    u_link.latency_min = 20;
+    u_link.latency_max = 40;
+
+    // reads to slice 2 take every link credit
+    u_link.forward_pct = 0;
+    earlier = u_sb.requests;
+    for (int index = 0; index < u_link.request_credits + 4; index++) read(5'd1, fresh_line(2));
+    wait_requests(earlier + u_link.request_credits, 500, "reads taking the link credits");
+    wait_cycles(20);
+    check(u_sb.requests == earlier + u_link.request_credits, "the link did not stop taking words");
+
+    // W0 full, W1 full, a write to another line, W2 partial, the swap, W3 partial after W2
+    addr = fresh_line(6);
+    other = fresh_line(6);
+    line = u_link.read_line(addr[47:6]);
+    ids = '{5'd10, 5'd11, 5'd12, 5'd13, 5'd12};
+    strb = '{64'hffff_ffff_ffff_ffff, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_ffff,
+             64'h0000_0000_0000_ff00, 64'h0000_0000_0000_00ff};
+    for (int index = 0; index < 5; index++) data[index] = write_pattern(3000 + index);
+    for (int index = 0; index < 32; index++) b_before[index] = b_seen[index];
+    r_before = r_seen[13];
+    write_data(ids[0], addr, data[0], strb[0]);
+    write_data(ids[1], addr, data[1], strb[1]);
+    write_data(5'd11, other, write_pattern(3005), '1);
+    write_data(ids[2], addr, data[2], strb[2]);
+    write_data(ids[3], addr | 48'h8, data[3], strb[3], BURST_INCR, ATOMIC_SWAP);
+    write_data(ids[4], addr, data[4], strb[4]);
+    while (!u_axi.empty()) @(posedge clk);
+    wait_cycles(40);
+    check(u_sb.requests == earlier + u_link.request_credits, "a word left while the link took none");
+
+    // the link takes words again
+    u_link.forward_pct = 100;
+    wait_idle(2000, "atomic behind writes to its line");
+    wait_cycles(2);
+
+    // order on the link
+    expected_opcodes = '{LINK_WRITE, LINK_WRITE, LINK_WRITE, LINK_ATOMIC, LINK_WRITE};
+    if (u_sb.opcodes_by_line.exists(addr[47:6])) seen_opcodes = u_sb.opcodes_by_line[addr[47:6]];
+    check(seen_opcodes == expected_opcodes,
+          $sformatf("atomic behind writes: the line's link words were %p, expected %p",
+                    seen_opcodes, expected_opcodes));
+
+    // the swap's R holds W2's bytes on lanes 8 to 15
+    for (int index = 0; index < 3; index++) line = (line & ~byte_mask(strb[index])) | (data[index] & byte_mask(strb[index]));
+    returned = line & byte_mask(strb[3]);
+    check(r_seen[13] == r_before + 1 && r_last[13] == returned,
+          "atomic behind writes: the swap's R is missing or does not hold the line as the writes ahead left it");
+    line = (line & ~byte_mask(strb[3])) | (data[3] & byte_mask(strb[3]));
+    line = (line & ~byte_mask(strb[4])) | (data[4] & byte_mask(strb[4]));
+    check(u_link.read_line(addr[47:6]) == line, "atomic behind writes: remote line differs after the writes");
+
+    // one B each
+    check(b_seen[10] == b_before[10] + 1 && b_seen[11] == b_before[11] + 2 && b_seen[12] == b_before[12] + 2
+          && b_seen[13] == b_before[13] + 1,
+          $sformatf("atomic behind writes: B counts %0d %0d %0d %0d, expected 1 2 2 1",
+                    b_seen[10] - b_before[10], b_seen[11] - b_before[11], b_seen[12] - b_before[12],
+                    b_seen[13] - b_before[13]));
+  endtask
+
   task automatic test_atomics();
     int start;
     int answered;
@@ -980,6 +1214,10 @@ module rmu_tb;
     stream_with_probe(5'd20, 1'b0, 0, "writes_beside_atomic");
     stream_with_probe(5'd21, 1'b0, 1, "writes_beside_fenced_write");
     stream_with_probe(5'd22, 1'b1, 1, "reads_beside_fenced_read");
+
+    atomics_beside_reads();
+    atomics_beside_writes();
+    atomic_behind_line_writes();
   endtask
 
   // counterexamples of the message model

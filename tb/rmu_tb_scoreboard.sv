@@ -147,6 +147,7 @@ module rmu_tb_scoreboard
   int words_by_line[logic [41:0]];
   int group_sizes[logic [41:0]][$];
   int word_cycle_by_line[logic [41:0]][$];
+  logic [1:0] opcodes_by_line[logic [41:0]][$];
 
   // last events for directed checks
   logic [9:0] last_request_tag = '0;
@@ -485,6 +486,7 @@ module rmu_tb_scoreboard
         words_by_line[line] = words_by_line.exists(line) ? words_by_line[line] + 1 : 1;
         group_sizes[line].push_back(group);
         word_cycle_by_line[line].push_back(cycle);
+        opcodes_by_line[line].push_back(LINK_WRITE);
         for (int index = 0; index < group; index++) begin
           serial = writes_by_line[line].pop_front();
           sent(serial, tag, 1);
@@ -510,6 +512,7 @@ module rmu_tb_scoreboard
         words_by_line[line] = words_by_line.exists(line) ? words_by_line[line] + 1 : 1;
         group_sizes[line].push_back(1);
         word_cycle_by_line[line].push_back(cycle);
+        opcodes_by_line[line].push_back(LINK_ATOMIC);
         void'(writes_by_line[line].pop_front());
         if (writes_by_line[line].size() == 0) writes_by_line.delete(line);
         sent(serial, tag, 1);
