@@ -148,7 +148,7 @@ Edge  Stage
 4     Tag allocated, ORT written, link header built, ``egr_request`` raised
 5     Egress grant registered in the north-strip arbiter
 6     Slice egress register, loaded by the grant pin without a slice register, drives the OR bus
-7     Register at the middle of the north strip, after the OR of the eight slices
+7     Middle register after the OR of the eight slices, beside the link request register
 8     Link request register at the east edge, ``lreq_valid`` high
 ====  ==============================================================================
 
@@ -169,8 +169,9 @@ Edge  Stage
 ====  ==============================================================================
 
 Neither path has a spare cycle left. On the request path the OR of eight slices' words and the wire
-from the outer slices to the east edge could not fit in one cycle, so a register at the middle of the
-north strip took the spare cycle. On the response path the candidate choice over 128 tags could not
+from the outer slices to the east edge could not fit in one cycle, so a middle register took the spare
+cycle. It was planned at the middle of the north strip and now stands at its east end (see Floorplan),
+where the OR path from the west slice still misses its cycle by about 390 ps (run P11). On the response path the candidate choice over 128 tags could not
 follow the ORT read and the distance in one cycle, so it took the spare cycle there. Any further
 register on either path breaks the specification's latency.
 
@@ -255,6 +256,22 @@ pitch so that their pins are on tracks, and each has a 2 um halo without rows. S
 0.192 um apart, because the lowest pin of the upper macro otherwise sits 48 nm from the lower macro's
 obstruction and the router cannot reach it cleanly, and an M5 blockage over the register file's pin
 column keeps the router's patches off its supply stripes.
+
+The top's units stand in fenced regions of the strips that follow the data flow. The AXI input
+registers, fence trackers and steering take the north-west corner, the egress arbiter the middle of the
+north strip, the link request unit the east end of the north strip and the upper east strip, the
+response distributor the lower east strip and the east end of the south strip, the return arbiter and
+error responder the middle of the south strip, and the R and B outputs the south-west corner. The
+north strip carries the request broadcast and the link word OR bus, built as one chain of two-input
+gates per bit from the west slice eastward, and the south strip the response broadcast and the R OR
+bus, one chain per bit westward.
+
+The link word's middle register first stood at the middle of the north strip, with one chain from each
+side. East of it the strip then carried the request broadcast, the east slices' chain and the middle
+word, about 2,100 wires across one cut, and global routing (run P10) met its capacity only by detours
+that cost 825 ps. The register now stands in the link region, so every cut of the strip carries about
+1,300 wires. It keeps its name and its pipeline stage. Global routing then needs no detour, and the
+longest paths are the plain crossings of the die (run P11).
 
 Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
 controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to

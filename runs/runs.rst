@@ -123,10 +123,54 @@ stage did not produce the figure.
      - top
      - 204feb5
      - global route (stopped by the gate)
-     - -505
-     - --
-     - --
-     - 17,629 edges
+     - -825
+     - -1,136
+     - +6
+     - 1 edge
      - --
      - --
      - :doc:`p10_top_route`
+   * - P11
+     - slice
+     - 206f85c
+     - GDS, views, whole sign-off (PASS)
+     - +10.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 13,468 / 53.3%
+     - :doc:`p11_top_first_pass`
+   * - P11
+     - top
+     - ce01f8c
+     - GDS and views (first pass, routed past the gate)
+     - -335
+     - -678
+     - -118
+     - 0
+     - 964
+     - 71% (slices included)
+     - :doc:`p11_top_first_pass`
+   * - P12
+     - top
+     - b90996b + long nets on M4 to M7
+     - global route (trial, dropped)
+     - -494
+     - -751
+     - +3
+     - 0
+     - --
+     - --
+     - :doc:`p11_top_first_pass`
+   * - P13
+     - top
+     - 31b4a5b
+     - global route (stopped by the gate)
+     - -580
+     - -845
+     - -7
+     - 0
+     - --
+     - --
+     - :doc:`p11_top_first_pass`

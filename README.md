@@ -7,13 +7,13 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top placed: eight slices between the north and south strips (run P7)](runs/rmu_placed.png)
+![The top routed: eight slices between the north and south strips (run P11)](runs/rmu_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS and passed every check of a whole sign-off
-run (run P9) except one pending row that had gone stale, which is now removed; that run has not been
-repeated on the final commit. The top is built on the slice's views through its clock tree, and its
-global routing still overflows over the middle slices (run P10), so it has no detailed routing, GDS
-or sign-off run yet. Open items stand in `signoff/pending`.
+The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
+commit 206f85c (run P11). The top has had its first pass to GDS and hand-off views on those slice
+views (run P11), with timing far from met: setup -335 ps at SS, hold -118 ps at FF, 964 router
+violations, and a clock that reaches the link word's middle register 340 ps after the slices. Its whole
+sign-off run is recorded in `runs/p11_top_first_pass.rst`. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -23,7 +23,7 @@ outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top: -505 ps at global route | P9; P10 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top routed: setup -335 ps (SS), hold -118 ps (FF), flat timing alike | P11 |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -31,16 +31,16 @@ outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top about 44,200 | P9, P10 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 43,744 (synthesis), 110,945 routed | P11 |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`) | P7 |
-| SLVT share | 35% of cells or less | slice 18.9%; top 42.9% placed (misses) | P9, P7 |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top not routed | P9 |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.5% | P9, bench |
-| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 26 of 30, 19 of 20; top 27 of 30, 19 of 20 | P9, bench |
-| Clock skew and insertion | 100 ps, 595 ps | slice alone: 15 ps skew, 275 ps latency; across levels not yet measured on a routed top | P9 |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top not routed | P9 |
-| Yield rules | zero violations on every routed database | slice routed: zero; top not routed | P9 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`, routed top) | P11 |
+| SLVT share | 35% of cells or less | slice 18.9%; top 49.2% routed (misses) | P11 |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: 964 router violations (sign-off run in the record) | P11 |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 336 ps skew, 817.5 ps insertion (misses); slice alone 15 ps, 275 ps | P11 |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
+| Yield rules | zero violations on every routed database | slice: zero; top: 4 clock trunk nets off M6 and M7 | P11 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
@@ -71,6 +71,7 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
     bash .ci/run                       # the test command: what CI runs on every landing
     make LEVEL=rmu_slice handoff       # the slice to GDS and its timing views
     make LEVEL=rmu global_route        # the top on the routed slice's views, up to global routing
+    make LEVEL=rmu ROUTE_UNMET=1 handoff   # a first pass of the top to GDS past a timing miss
     make targets targets-fault         # the own checks of the targets that sign-off does not measure
     make signoff                       # every level, its sign-off run and the project's own checks
     make xcheck                        # four-state run: no control output unknown after reset
