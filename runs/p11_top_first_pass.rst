@@ -110,6 +110,48 @@ first three nets at FF. The hold misses at FF are the same skew seen from the ot
 The scan shift simulation (``make BUILD_ROOT=build/p11 LEVEL=rmu scan-sim scan-sim-fault``) passed on
 all 36 chains of the placed top, and failed on chain 33 alone with the planted fault.
 
+Sign-off of the top
+-------------------
+
+The whole run (``signoff run signoff/rmu.toml -D build=build/p11 --out build/p11/signoff/rmu -j 8
+--record``, from a clean checkout of commit c77b024 with the ECO file of ce01f8c) read the slice's
+passing report from the same build:
+
+===========  ======  ===================================================================================
+Check        Result  What it found
+===========  ======  ===================================================================================
+design       pass    14 items
+size         pass    cells inside the slices are not counted
+structure    fail    159 unread inputs not listed; listed with reasons since, and ``--only structure``
+                     then passed on the same build
+equiv        pass    the routed netlist, OR chains included, against the RTL (scan_en at 0)
+bench        pass    16 items
+coverage     pass    3 items
+rtl          pass    6 items
+gatesim      pass    24 items
+placement    pass    4 items
+crossings    fail    rst_n reaches 120 registers past the reset synchronizer (see below)
+mutants      pass    2 items
+grid         pass    7 items
+lvs          fail    160 shorts between routed nets
+electrical   fail    clock slew up to 0.61 ns (limit 0.32 ns) at the north-east tap's buffers
+parasitics   pass    3 items
+slack        fail    setup -294 ps at SS (6,381 endpoints); hold -66 ps at TT and -125 ps at FF
+corners      pass    11 items
+drc          fail    207 markers at the foot of the north strip over slice 5's egress pins
+macros       pass    7 items
+power        pass    4 items
+===========  ======  ===================================================================================
+
+At the time of landing the run had not ended: the timing audit of the shift mode at SS had run for over
+30 minutes on one thread, and ir, routing, clocks, sdc, constrained, exceptions, levels and record had
+not reported. Those checks of the top have therefore not been judged on this layout.
+
+The crossing failure is the synthesized reset bypass. ``reset_n = test_mode ? rst_n : stage[1]`` was
+mapped to an AOI222 whose third term is the consensus of ``rst_n`` and ``stage[1]``, so ``rst_n`` reaches
+the output structurally even with ``test_mode`` held at 0. The same gate is in the synthesized netlist;
+the early runs of the top do not include the crossing check, which is why it shows only now.
+
 Trial P13: the link region's own clock tap
 ------------------------------------------
 

@@ -11,9 +11,10 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
 commit 206f85c (run P11). The top has had its first pass to GDS and hand-off views on those slice
-views (run P11), with timing far from met: setup -335 ps at SS, hold -118 ps at FF, 964 router
+views (run P11), with timing far from met: setup -294 ps at SS and hold -125 ps at FF by sign-off, 964 router
 violations, and a clock that reaches the link word's middle register 340 ps after the slices. Its whole
-sign-off run is recorded in `runs/p11_top_first_pass.rst`. Open items stand in `signoff/pending`.
+sign-off run failed slack, electrical, drc, lvs and crossings and had not ended when this was
+written (`runs/p11_top_first_pass.rst`). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -23,7 +24,7 @@ outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top routed: setup -335 ps (SS), hold -118 ps (FF), flat timing alike | P11 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top routed: setup -294 ps (SS), hold -125 ps (FF) by sign-off; flat timing -335 ps and -118 ps | P11 |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
