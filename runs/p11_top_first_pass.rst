@@ -143,9 +143,9 @@ macros       pass    7 items
 power        pass    4 items
 ===========  ======  ===================================================================================
 
-At the time of landing the run had not ended: the timing audit of the shift mode at SS had run for over
-30 minutes on one thread, and ir, routing, clocks, sdc, constrained, exceptions, levels and record had
-not reported. Those checks of the top have therefore not been judged on this layout.
+At the time of landing, 2 h 20 min in, the run had not ended: its timing audits ran one at a time on
+one thread (about 45 minutes for the shift mode at SS, and the func mode at SS was still running), and
+ir, routing, clocks, sdc, constrained, exceptions, levels and record had not reported. Those checks of the top have therefore not been judged on this layout.
 
 The crossing failure is the synthesized reset bypass. ``reset_n = test_mode ? rst_n : stage[1]`` was
 mapped to an AOI222 whose third term is the consensus of ``rst_n`` and ``stage[1]``, so ``rst_n`` reaches
