@@ -16,7 +16,15 @@ module rmu_reset_sync (
     end
   end
 
-  // scan test drives the reset from the pin
-  assign reset_n = test_mode ? rst_n : stage[1];
+  // Scan test drives the reset from the pin. The two arms of the bypass are
+  // kept nets, so that synthesis builds the mux as two gates and an OR and
+  // adds no consensus term of rst_n and stage[1]: with test_mode low, rst_n
+  // then reaches nothing past the synchronizer.
+  (* keep *) logic pin_arm;
+  (* keep *) logic sync_arm;
+
+  assign pin_arm = test_mode & rst_n;
+  assign sync_arm = !test_mode & stage[1];
+  assign reset_n = pin_arm | sync_arm;
 
 endmodule

@@ -20,6 +20,12 @@ written (`runs/p11_top_first_pass.rst`). Open items stand in `signoff/pending`.
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
 outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 um2, 2.0:1, west to east).
 
+RTL changes since freeze, each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| (this change) | the reset synchronizer's test bypass is built from two kept arms and an OR | the top's sign-off crossing check of run P11: synthesis had mapped `test_mode ? rst_n : stage[1]` to an AOI222 with the consensus term of `rst_n` and `stage[1]`, so `rst_n` reached 120 registers past the synchronizer in func mode |
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
