@@ -72,9 +72,56 @@ foreach iterm [$port_net getITerms] {
 set south_net [clock_buffer clock_trunk_south_end $middle_x $south_y \
   [clock_buffer clock_trunk_south $middle_x $north_y $port_net]]
 
-# a tap at the middle of each side's sinks, the slices' tap on the north strip above their pins
+# A side whose registers stand in groups apart along its strip gets a tap for each group. The south
+# strip's sides each held a group at the end of the die and one near its middle (the return arbiter),
+# and one tree under a tap between them clocked the nearer group 110 ps before the farther (run P14).
+# Groups part where the sinks, in order along the strip, leave a gap of more than clock_group_gap um.
+set clock_group_gap 40
+proc side_groups {side iterms} {
+  if {$side eq "slices"} {
+    return [list $side $iterms]
+  }
+  set axis [expr {$side in {west east} ? 2 : 1}]
+  set placed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set placed [lsort -real -index $axis $placed]
+  set groups {}
+  set group {}
+  set last {}
+  foreach item $placed {
+    set at [expr {[lindex $item $axis] / double($::dbu)}]
+    if {$last ne {} && $at - $last > $::clock_group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group [lindex $item 0]
+    set last $at
+  }
+  lappend groups $group
+  if {[llength $groups] == 1} {
+    return [list $side [lindex $groups 0]]
+  }
+  set named {}
+  set index 0
+  foreach group $groups {
+    lappend named ${side}_$index $group
+    incr index
+  }
+  return $named
+}
+
+# a tap at the middle of each group's sinks, the slices' tap on the north strip above their pins
 set tap_nets {}
+set groups [dict create]
 dict for {side iterms} $sides {
+  foreach {name members} [side_groups $side $iterms] {
+    dict set groups $name $members
+  }
+}
+dict for {side iterms} $groups {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $iterms {
@@ -102,3 +149,126 @@ set cfg_net [[$block findBTerm cfg_clk] getNet]
 clock_tree_synthesis {*}$clock_options -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
 clock_tree_synthesis {*}$clock_options -clk_nets [list [$south_net getName]]
 clock_tree_synthesis {*}$clock_options -clk_nets [list [$port_net getName]]
+
+# Taps balanced against the slices' registers
+# The tree builder balanced the taps above only coarsely: on the global routes of run P14 the groups'
+# mean arrivals lay between 397 and 571 ps, and the slices' registers near 507 (their clk pins plus the
+# insertion that their view gives). Each group whose mean arrival comes earlier than the slices'
+# registers by more than clock_balance_tolerance ps gets buffers ahead of its tap, one a round, until it
+# is within it. Groups that come later are left as they are.
+set clock_balance_tolerance 15.0
+set clock_balance_rounds 8
+set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# the slices' own insertion at the slow corner, from the max_clock_tree_path table of their view, at
+# the slew that their clk pins see
+proc slice_insertion {slew} {
+  set file [open $::env(SLICE_HANDOFF)/rmu_slice_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $text all template values]} {
+    error "clock: no max_clock_tree_path table in the slice's slow view"
+  }
+  if {![regexp "lu_table_template\\(\\s*$template\\s*\\)\\s*\\{\[^\\}\]*index_1\\s*\\(\\s*\"(\[^\"\]*)\"" $text all index]} {
+    error "clock: no template $template in the slice's slow view"
+  }
+  set slews [split [string map {" " ""} $index] ,]
+  set delays [split [string map {" " ""} $values] ,]
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    if {$slew <= [lindex $slews $i]} {
+      set s0 [lindex $slews [expr {$i - 1}]]
+      set s1 [lindex $slews $i]
+      set d0 [lindex $delays [expr {$i - 1}]]
+      set d1 [lindex $delays $i]
+      return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+    }
+  }
+  return [lindex $delays end]
+}
+
+# the tap above a register's clock pin
+proc tap_above {pin} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[string match clock_tap_* $name]} {
+      return $name
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return ""
+}
+
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set tap_sinks [dict create]
+set slice_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $slice_master} {
+    lappend slice_pins $pin
+    continue
+  }
+  set tap [tap_above $pin]
+  if {$tap ne "" && $tap ne "clock_tap_slices"} {
+    dict lappend tap_sinks $tap $pin
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set delays_added 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set sum 0.0
+  foreach pin $slice_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + [slice_insertion [get_property $pin slew_max_rise]]}]
+  }
+  set target [expr {$sum / [llength $slice_pins]}]
+  set early {}
+  dict for {tap pins} $tap_sinks {
+    set mean [mean_arrival $pins]
+    if {$round == 0} {
+      puts [format "clock: %s, %d registers, mean arrival %.1f ps against the slices' %.1f ps" $tap [llength $pins] $mean $target]
+    }
+    if {$mean < $target - $clock_balance_tolerance} {
+      lappend early $tap
+    }
+  }
+  if {$early eq {}} {
+    break
+  }
+  foreach tap $early {
+    set tap_inst [$block findInst $tap]
+    set input [$tap_inst findITerm A]
+    set feed [$input getNet]
+    set name "clock_delay_[incr delays_added]"
+    set buffer [odb::dbInst_create $block $clock_delay_master $name]
+    set net [odb::dbNet_create $block "${name}_y"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$tap_inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+dict for {tap pins} $tap_sinks {
+  puts [format "clock: %s, mean arrival %.1f ps after balancing" $tap [mean_arrival $pins]]
+}
+puts "clock: $delays_added delay buffers ahead of early taps"
+# They join a region and are legalized with the tree's other buffers in the clock tree stage, which first
+# takes each buffer out of the far region that the tree builder gave it.
+global_connect
