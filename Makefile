@@ -115,7 +115,7 @@ $(eval $(call stage,1_floorplan,floorplan,$(FLOW_NETLIST),flow/$(LEVEL)_pins.tcl
 $(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard flow/$(LEVEL)_grid.tcl)))
 $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
-$(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl))
+$(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)_repeaters.tcl)))
 $(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)_clock.tcl)))
 # the setting above is an input of global routing, so that a stage routed on under it is redone without it
 $(BUILD)/route_unmet.setting: FORCE

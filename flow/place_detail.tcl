@@ -7,6 +7,11 @@ load_constraints
 run_hook post_read
 source $flow_dir/yield_rules.tcl
 
+# A level may plan repeaters on its long wires ahead of repair
+if {[file exists $flow_dir/${level}_repeaters.tcl]} {
+  source $flow_dir/${level}_repeaters.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
