@@ -16,3 +16,65 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $eco_edits nets renamed apart from the instances of their names"
+
+# Threshold voltage by slack
+# Setup repair swaps cells to SLVT wherever a path misses, and at the top's first pass 49% of the cells
+# were SLVT against the 35% that the specification allows. On the routed, extracted top, each SLVT cell
+# whose worst setup slack at either corner exceeds the round's threshold takes its LVT twin, which has
+# the same layout, so no wire moves. The thresholds fall round by round, and the timing is updated
+# between rounds; a cell that a later round leaves with negative slack, and that had more than the last
+# threshold before its swap, goes back.
+set vt_thresholds {400 250 160 110 80}
+set vt_swapped [dict create]
+proc setup_slack_of {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set wns_before [sta::worst_slack -max]
+foreach threshold $vt_thresholds {
+  set round_swaps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_SL $name]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [string range $name 0 end-2]L]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    if {[setup_slack_of $inst] > $threshold} {
+      $inst swapMaster $twin
+      dict set vt_swapped [$inst getName] $name
+      incr round_swaps
+    }
+  }
+  puts "eco: Vt round at $threshold ps: $round_swaps cells to LVT, setup WNS [format %.1f [sta::worst_slack -max]] ps"
+}
+set reverted 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set back 0
+  dict for {inst_name original} $vt_swapped {
+    set inst [$block findInst $inst_name]
+    if {[setup_slack_of $inst] < 0} {
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      dict unset vt_swapped $inst_name
+      incr back
+    }
+  }
+  incr reverted $back
+  if {$back == 0} {
+    break
+  }
+}
+set eco_edits [expr {$eco_edits + [dict size $vt_swapped]}]
+puts "eco: [dict size $vt_swapped] cells to LVT, $reverted taken back; setup WNS [format %.1f $wns_before] ps before, [format %.1f [sta::worst_slack -max]] ps after"
