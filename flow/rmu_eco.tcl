@@ -78,3 +78,13 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 set eco_edits [expr {$eco_edits + [dict size $vt_swapped]}]
 puts "eco: [dict size $vt_swapped] cells to LVT, $reverted taken back; setup WNS [format %.1f $wns_before] ps before, [format %.1f [sta::worst_slack -max]] ps after"
+
+# Hold on the extracted wires
+# Repair stops at global routing at this level, and the routed, extracted top of run P14 missed hold at
+# FF by up to 48 ps (the return arbiter's registers behind the slices' outputs, whose tap is the latest).
+# Hold buffers go in here, before the incremental routing that follows this file.
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set eco_edits [expr {$eco_edits + $hold_cells}]
+puts "eco: $hold_cells hold buffers, hold WNS at FF [format %.1f [sta::worst_slack -min -corner fast]] ps"
