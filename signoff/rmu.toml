@@ -1,5 +1,8 @@
 include = "signoff/rmu.limits.toml"
 design = "design.json"
+# The timing audits run on one thread; on a loaded machine the slice's took over the default hour
+# (run P14), so every tool's time-out is tripled.
+patience = 3
 
 # the build root of both levels, as make's BUILD_ROOT (signoff run ... -D build=build/trial)
 [vars]

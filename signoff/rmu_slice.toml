@@ -1,5 +1,8 @@
 include = "signoff/rmu_slice.limits.toml"
 design = "designs/rmu_slice.json"
+# The timing audits run on one thread; on a loaded machine the slice's took over the default hour
+# (run P14), so every tool's time-out is tripled.
+patience = 3
 
 # the build root, as make's BUILD_ROOT (signoff run ... -D build=build/trial --out build/trial/signoff/rmu_slice)
 [vars]
