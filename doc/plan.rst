@@ -203,6 +203,16 @@ Clocks and resets
 assertion, and ``rst_n`` also into ``cfg_clk`` for the register port. Logic behind them uses synchronous
 reset, because ASAP7 has no scan flop with an asynchronous reset. The ``clk`` reset leaves the
 synchronizer and passes a pipeline of registers to the slices, which register it once more at their pin.
+The test bypass of each reset synchronizer is two kept AND arms and an OR, so that no gate joins
+``rst_n`` and the synchronizer's output when ``test_mode`` is low.
+
+At the top, ``clk`` reaches the registers of the strips through a tap for each group of registers
+along a strip (groups part at gaps of more than 40 um), fed from the port and, for the south strip, by
+a trunk over the slices on M7; the slices' ``clk`` pins share a tap on the north strip. Taps whose
+registers would see the clock more than 15 ps before the slices' registers get delay buffers ahead of
+them. This aims at the 100 ps of skew across the levels, which the routed top of run P14 still misses
+(157.6 ps at SS): the return arbiter's group, behind the south trunk, comes late, and only early taps are
+delayed.
 
 Size
 ----
@@ -272,6 +282,12 @@ word, about 2,100 wires across one cut, and global routing (run P10) met its cap
 that cost 825 ps. The register now stands in the link region, so every cut of the strip carries about
 1,300 wires. It keeps its name and its pipeline stage. Global routing then needs no detour, and the
 longest paths are the plain crossings of the die (run P11).
+
+The wires along the strips are driven by lines of repeaters that the placement stage plans before
+repair: every net whose loads lie 150 um or more along one strip from its driver gets a BUFx12 every
+120 um, each load on the last repeater before it, and the OR chains' gates are OR2x6. Repeaters,
+chain gates and their nets are kept from repair, which had buffered the same wires with small buffers
+every 45 um (run P14).
 
 Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
 controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to

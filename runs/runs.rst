@@ -174,3 +174,36 @@ stage did not produce the figure.
      - --
      - --
      - :doc:`p11_top_first_pass`
+   * - P14
+     - slice
+     - 2bdd634
+     - GDS, views, whole sign-off
+     - +13.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 13,468 / 53.3%
+     - :doc:`p14_top_second_pass`
+   * - P14
+     - top
+     - 43d3f49
+     - global route (trials, stopped by the gate)
+     - -419
+     - -909
+     - +1.7
+     - 0
+     - --
+     - --
+     - :doc:`p14_top_second_pass`
+   * - P14
+     - top
+     - ce487f9
+     - GDS and views (second pass, routed past the gate)
+     - -534
+     - -694
+     - -5.5
+     - 0
+     - 0
+     - 70% (slices included)
+     - :doc:`p14_top_second_pass`

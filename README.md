@@ -24,13 +24,13 @@ RTL changes since freeze, each with its reason:
 
 | Commit | Change | Reason |
 |---|---|---|
-| (this change) | the reset synchronizer's test bypass is built from two kept arms and an OR | the top's sign-off crossing check of run P11: synthesis had mapped `test_mode ? rst_n : stage[1]` to an AOI222 with the consensus term of `rst_n` and `stage[1]`, so `rst_n` reached 120 registers past the synchronizer in func mode |
+| 43d3f49 | the reset synchronizer's test bypass is built from two kept arms and an OR | the top's sign-off crossing check of run P11: synthesis had mapped `test_mode ? rst_n : stage[1]` to an AOI222 with the consensus term of `rst_n` and `stage[1]`, so `rst_n` reached 120 registers past the synchronizer in func mode |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF); top routed: setup -294 ps (SS), hold -125 ps (FF) by sign-off; flat timing -335 ps and -118 ps | P11 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -534 ps (SS) and hold -5.5 ps (FF) in the flow's final report; flat timing -534 ps and -6.3 ps | P14 |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -38,16 +38,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 43,744 (synthesis), 110,945 routed | P11 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 78,474 standard cells routed | P14 |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`, routed top) | P11 |
-| SLVT share | 35% of cells or less | slice 18.9%; top 49.2% routed (misses) | P11 |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: 964 router violations (sign-off run in the record) | P11 |
+| SLVT share | 35% of cells or less | slice 18.9%; top 22.0% routed | P14 |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: no router violations (sign-off run in the record) | P14 |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 336 ps skew, 817.5 ps insertion (misses); slice alone 15 ps, 275 ps | P11 |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 157.6 ps skew, 631.1 ps insertion at SS (misses); slice alone 15 ps, 275 ps | P14 |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
-| Yield rules | zero violations on every routed database | slice: zero; top: 4 clock trunk nets off M6 and M7 | P11 |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P14 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
