@@ -154,3 +154,61 @@ tap hangs on the south trunk and which the balancing, which only delays early ta
 
 The scan shift simulation (``make BUILD_ROOT=build/p14 LEVEL=rmu scan-sim scan-sim-fault``) passed on
 all 36 chains of the top, and failed on chain 33 alone with the planted fault.
+
+Sign-off
+--------
+
+Both levels were run whole from clean checkouts of commit 9cc438e, which triples every tool's
+time-out: an earlier whole run of the slice at 2bdd634, on a machine loaded with the layout trials
+above, stopped its func/SS timing audit after the default hour, and sdc, exceptions, clocks and
+constrained failed for that alone.
+
+The slice (``signoff run signoff/rmu_slice.toml -D build=build/p14 --out build/p14/signoff/rmu_slice
+-j 4 --record``): **SIGNOFF PASS**, 27 checks passed in 2 h 21 min on the loaded machine, with the
+figures of ``runs/signoff.csv`` unchanged.
+
+The top (``signoff run signoff/rmu.toml -D build=build/p14 --out build/p14/signoff/rmu -j 8
+--record``), as far as it had reported when this was written, 2 h 55 min in:
+
+===========  ======  ===================================================================================
+Check        Result  What it found
+===========  ======  ===================================================================================
+design       pass    14 items
+size         pass
+structure    pass    the unread inputs listed with reasons since P11
+equiv        pass    the routed netlist, repeater lines and OR chains included, against the RTL
+bench        pass    16 items
+coverage     pass
+rtl          pass
+gatesim      pass    24 items
+crossings    fail    only on its pending row, which nothing fails under any more: the reset bypass
+                     now keeps ``rst_n`` behind ``test_mode``; ``--only crossings,lvs`` at commit
+                     932d6de, with the rows removed, passed both
+placement    pass
+mutants      pass
+lvs          fail    the same: its pending row with nothing under it (no shorts, P11: 160)
+electrical   open    slew over 0.32 ns at 1,564 pins at SS (worst 1.28 ns at a repeater's input), and
+                     30 slice output pins over their capacitance limit (38.7 fF against 23.0), all on
+                     the kept repeater lines; the clock slew of P11 passes
+parasitics   pass
+slack        open    setup -478 ps at SS (5,948 of 43,981 endpoints), -251 ps at TT, -111 ps at FF;
+                     hold -9.2 ps at FF at 2 endpoints (P11: -294 ps and -125 ps)
+corners      pass
+drc          open    74 markers of V7.M7.EN.1 at y = 391.85 um along the north edge, 2.56 um apart
+                     (the M7 strap pitch), on 632 of 3,160 windows; the M4 to M7 markers of P11 are
+                     gone
+===========  ======  ===================================================================================
+
+The shift/SS timing audit had run 50 minutes on one thread, and grid, macros, power, ir, routing,
+clocks, sdc, constrained, exceptions, levels and record had not reported; these checks of the top
+have still not been judged on any of its layouts.
+
+What comes next
+---------------
+
+* The repeater lines: a repeater beside each driver (the trial above gained 26 ps of WNS and 185 ns of
+  TNS at global route), shorter segments or segments held to M4 and above where the strip has room,
+  and repair allowed on the lines' slew.
+* The clock: the return arbiter's tap, behind the south trunk, is the latest (insertion 631 ps); it
+  needs a feed of its own, or the other taps a common later target within 595 ps.
+* The grid's M7 to M8 vias at the north edge (V7.M7.EN.1).

@@ -7,14 +7,17 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P11)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P14)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
-commit 206f85c (run P11). The top has had its first pass to GDS and hand-off views on those slice
-views (run P11), with timing far from met: setup -294 ps at SS and hold -125 ps at FF by sign-off, 964 router
-violations, and a clock that reaches the link word's middle register 340 ps after the slices. Its whole
-sign-off run failed slack, electrical, drc, lvs and crossings and had not ended when this was
-written (`runs/p11_top_first_pass.rst`). Open items stand in `signoff/pending`.
+commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11). The top has had its
+second pass to GDS and hand-off views on those slice views (run P14): no router violations, zero
+yield-rule violations, 22.0% SLVT, and a tap for each group of registers with early taps delayed to
+the slices, but setup -478 ps at SS and hold -9.2 ps at FF (2 endpoints) by sign-off, skew 157.6 ps
+and insertion 631.1 ps across the levels. Its whole sign-off run had passed 13 checks, failed
+crossings and lvs only on pending rows that nothing fails under any more (removed since), and left
+electrical, slack and drc open; grid, macros, power, ir, routing, clocks, sdc, constrained,
+exceptions, levels and record had not reported when this was written (`runs/p14_top_second_pass.rst`). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
