@@ -168,7 +168,7 @@ The slice (``signoff run signoff/rmu_slice.toml -D build=build/p14 --out build/p
 figures of ``runs/signoff.csv`` unchanged.
 
 The top (``signoff run signoff/rmu.toml -D build=build/p14 --out build/p14/signoff/rmu -j 8
---record``), as far as it had reported when this was written, 2 h 55 min in:
+--record``), as far as it had reported when this was written, 3 h 5 min in:
 
 ===========  ======  ===================================================================================
 Check        Result  What it found
@@ -197,11 +197,17 @@ corners      pass
 drc          open    74 markers of V7.M7.EN.1 at y = 391.85 um along the north edge, 2.56 um apart
                      (the M7 strap pitch), on 632 of 3,160 windows; the M4 to M7 markers of P11 are
                      gone
+power        error   the run found no slice report: both levels' runs were started at the same minute,
+                     and the slice's run had emptied its folder, where the top's configuration reads
+                     that report; the slice's report was written 2 h 27 min later
+ir           error   the same
 ===========  ======  ===================================================================================
 
-The shift/SS timing audit had run 50 minutes on one thread, and grid, macros, power, ir, routing,
-clocks, sdc, constrained, exceptions, levels and record had not reported; these checks of the top
-have still not been judged on any of its layouts.
+The power and ir errors come from starting the two runs together, not from the layout; a run of
+``--only power,ir`` at commit 3cc48c4 was started at landing and had not reported. The shift/SS timing
+audit had run over an hour on one thread, and grid, macros, routing, clocks, sdc, constrained,
+exceptions, levels and record had not reported; these checks of the top have still not been judged on
+any of its layouts.
 
 What comes next
 ---------------

@@ -15,9 +15,10 @@ second pass to GDS and hand-off views on those slice views (run P14): no router 
 yield-rule violations, 22.0% SLVT, and a tap for each group of registers with early taps delayed to
 the slices, but setup -478 ps at SS and hold -9.2 ps at FF (2 endpoints) by sign-off, skew 157.6 ps
 and insertion 631.1 ps across the levels. Its whole sign-off run had passed 13 checks, failed
-crossings and lvs only on pending rows that nothing fails under any more (removed since), and left
-electrical, slack and drc open; grid, macros, power, ir, routing, clocks, sdc, constrained,
-exceptions, levels and record had not reported when this was written (`runs/p14_top_second_pass.rst`). Open items stand in `signoff/pending`.
+crossings and lvs only on pending rows that nothing fails under any more (removed since), left
+electrical, slack and drc open, and could not run power and ir, whose slice report was being rewritten
+by the slice's run started beside it; grid, macros, routing, clocks, sdc, constrained, exceptions,
+levels and record had not reported when this was written (`runs/p14_top_second_pass.rst`). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
