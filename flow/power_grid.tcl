@@ -47,6 +47,10 @@ if {$level eq "rmu_slice"} {
 }
 
 pdngen
+# a level may finish its grid by hand
+if {[llength [info procs grid_finish]]} {
+  grid_finish
+}
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

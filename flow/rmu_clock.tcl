@@ -155,7 +155,11 @@ clock_tree_synthesis {*}$clock_options -clk_nets [list [$port_net getName]]
 # mean arrivals lay between 397 and 571 ps, and the slices' registers near 507 (their clk pins plus the
 # insertion that their view gives). Each group whose mean arrival comes earlier than the slices'
 # registers by more than clock_balance_tolerance ps gets buffers ahead of its tap, one a round, until it
-# is within it. Groups that come later are left as they are.
+# is within it. A group that comes later by more than that has its tap moved one buffer up the tree
+# each round, onto the net ahead of the buffer that feeds it: the tree builder sees the taps as plain
+# sinks, so it delays the taps beside the south trunk's end to the far ones' arrival, and the return
+# arbiter's group, which also has the deepest tree under its tap, came 60 ps after the slices at
+# placement and set the insertion across levels (631 ps at SS, routed, run P14).
 set clock_balance_tolerance 15.0
 set clock_balance_rounds 8
 set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -236,6 +240,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set target [expr {$sum / [llength $slice_pins]}]
   set early {}
+  set late {}
   dict for {tap pins} $tap_sinks {
     set mean [mean_arrival $pins]
     if {$round == 0} {
@@ -243,9 +248,39 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
     if {$mean < $target - $clock_balance_tolerance} {
       lappend early $tap
+    } elseif {$mean > $target + $clock_balance_tolerance} {
+      lappend late $tap
     }
   }
-  if {$early eq {}} {
+  set moved 0
+  foreach tap $late {
+    set input [[$block findInst $tap] findITerm A]
+    set feeder [[$input getNet] getFirstOutput]
+    if {$feeder eq "NULL"} {
+      continue
+    }
+    set feeder_inst [$feeder getInst]
+    # the trunk's own buffers and the port stay where they are
+    if {[string match clock_trunk_* [$feeder_inst getName]]} {
+      continue
+    }
+    set feeder_input [$feeder_inst findITerm A]
+    if {$feeder_input eq "NULL"} {
+      continue
+    }
+    set upstream [$feeder_input getNet]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $upstream
+    puts "clock: $tap moved ahead of [$feeder_inst getName]"
+    incr moved
+    # a buffer left without loads goes, with its net
+    if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbInst_destroy $feeder_inst
+      odb::dbNet_destroy $old_net
+    }
+  }
+  if {$early eq {} && $moved == 0} {
     break
   }
   foreach tap $early {

@@ -31,3 +31,45 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells [list $slice_master] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# pdngen ends each M7 strap at the far edge of the last M8 strap that it joins, so the cuts of that M7 to
+# M8 via reach the strap's end and the M7 encloses them on one side only, where the rule wants 11 nm on
+# two opposite sides (V7.M7.EN.1, at the north edge in run P14). After pdngen each such end is carried
+# on by grid_end_extension um, within the core.
+set grid_end_extension 0.05
+proc grid_finish {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [expr {round($::grid_end_extension * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set grown 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m8_edges {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend m8_edges [$box yMin] [$box yMax]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[$box yMax] in $m8_edges && [$box yMax] + $reach <= [$core yMax]} {
+          odb::dbSBox_create $swire $layer [$box xMin] [expr {[$box yMax] - $reach}] [$box xMax] \
+            [expr {[$box yMax] + $reach}] STRIPE
+          incr grown
+        }
+        if {[$box yMin] in $m8_edges && [$box yMin] - $reach >= [$core yMin]} {
+          odb::dbSBox_create $swire $layer [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] \
+            [expr {[$box yMin] + $reach}] STRIPE
+          incr grown
+        }
+      }
+    }
+  }
+  puts "grid: $grown M7 strap ends carried past the M8 straps that they end on"
+}

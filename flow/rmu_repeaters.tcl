@@ -5,9 +5,10 @@
 # strip gets a line of strong repeaters from its driver outward, one every
 # repeater_pitch um, with each load hung on the last repeater before it; the chain gates of the OR buses
 # get a size that drives a slice pitch of wire alone. Both are kept from later repair, which would
-# otherwise take them back or rebuild them.
+# otherwise take them back or rebuild them. The repeaters are SLVT: on the same placement the LVT lines
+# missed by 466 ns in all at global route and the SLVT ones by 345 ns (trials of run P15).
 
-set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set chain_master [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
 set repeater_pitch 120.0
 # nets whose loads lie further than this along x from the driver get repeaters
@@ -113,8 +114,17 @@ foreach item $planned {
     }
     # repeater k stands k pitches out; a load is driven by the last repeater before it
     set count [expr {int(($reach - 0.5 * $repeater_pitch) / $repeater_pitch)}]
-    set feed $net
-    set segment_nets [list $net]
+    # a head repeater beside the driver takes the line's whole load off it: a slice output or a small
+    # gate that drove the first 120 um segment itself broke the capacitance limit at 30 slice outputs and
+    # gave slews up to 1.28 ns (run P14)
+    set name "repeater_[incr repeaters]"
+    set head [odb::dbInst_create $block $repeater_master $name]
+    set feed [odb::dbNet_create $block "${name}_y"]
+    [$head findITerm A] connect $net
+    [$head findITerm Y] connect $feed
+    $head setLocation [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]
+    $head setPlacementStatus PLACED
+    set segment_nets [list $feed]
     for {set k 1} {$k <= $count} {incr k} {
       set name "repeater_[incr repeaters]"
       set buffer [odb::dbInst_create $block $repeater_master $name]
@@ -130,9 +140,6 @@ foreach item $planned {
     foreach entry $side {
       lassign $entry load along
       set k [expr {min($count, int(floor($along / $repeater_pitch)))}]
-      if {$k <= 0} {
-        continue
-      }
       set target [lindex $segment_nets $k]
       $load disconnect
       $load connect $target
@@ -142,7 +149,8 @@ foreach item $planned {
 # Repeaters keep their place in the line and their size, and their nets get no buffers: repair added two
 # or three small ones between each pair of repeaters, where the estimates led the strip's wires round
 # closed layers, which gave back most of what the line had gained (run P14, trial at global route).
-# The chain gates' outputs are kept the same way.
+# The chain gates' outputs are kept the same way. The net from the driver to a line's head repeater,
+# a few um long, stays free, so that repair can size the driver.
 set kept_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -151,7 +159,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        if {[$iterm isOutputSignal] || [string match repeater_* $name]} {
+        if {[$iterm isOutputSignal]} {
           set_dont_touch [get_nets [$net getName]]
           incr kept_nets
         }
