@@ -5,12 +5,15 @@
 # strip gets a line of strong repeaters from its driver outward, one every
 # repeater_pitch um, with each load hung on the last repeater before it; the chain gates of the OR buses
 # get a size that drives a slice pitch of wire alone. Both are kept from later repair, which would
-# otherwise take them back or rebuild them. The repeaters are SLVT: on the same placement the LVT lines
-# missed by 466 ns in all at global route and the SLVT ones by 345 ns (trials of run P15).
+# otherwise take them back or rebuild them.
+# Trials of run P15 from one global placement, at global route after repair (setup WNS / TNS at SS):
+# BUFx12 LVT every 120 um -331 ps / -466 ns and SLVT -307 / -345 (with the earlier clock balancing);
+# with the clock's late taps moved up, BUFx12 LVT -298 / -424, SLVT every 90 um -202 / -300, BUFx16f
+# SLVT every 120 um -192 / -204. The lines here are BUFx16f SLVT every 90 um.
 
-set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set chain_master [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
-set repeater_pitch 120.0
+set repeater_pitch 90.0
 # nets whose loads lie further than this along x from the driver get repeaters
 set repeater_min_span 150.0
 # nets with more loads than this are trees, which repair builds
@@ -112,8 +115,10 @@ foreach item $planned {
     if {$reach < $repeater_min_span} {
       continue
     }
-    # repeater k stands k pitches out; a load is driven by the last repeater before it
-    set count [expr {int(($reach - 0.5 * $repeater_pitch) / $repeater_pitch)}]
+    # repeater k stands k pitches out; a load is driven by the last repeater before it, at most a pitch
+    # away (with the count rounded to the nearest, the last repeater drove up to 180 um, and 157 um of a
+    # crowded strip gave 65 fF and 765 ps of slew at global route)
+    set count [expr {max(0, int(ceil($reach / $repeater_pitch)) - 1)}]
     # a head repeater beside the driver takes the line's whole load off it: a slice output or a small
     # gate that drove the first 120 um segment itself broke the capacitance limit at 30 slice outputs and
     # gave slews up to 1.28 ns (run P14)
@@ -124,6 +129,20 @@ foreach item $planned {
     [$head findITerm Y] connect $feed
     $head setLocation [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]
     $head setPlacementStatus PLACED
+    # A driver in another strip than its loads (a north strip driver of the south strip's loads) gets a
+    # second repeater where the line meets the loads' strip, straight below or above it, so that the
+    # crossing is a segment of its own; as the first 120 um of the line it took 76 fF and gave 1.09 ns
+    # of slew at global route.
+    if {abs($y0 - $line_y) > $repeater_max_rise} {
+      set name "repeater_[incr repeaters]"
+      set drop [odb::dbInst_create $block $repeater_master $name]
+      set out [odb::dbNet_create $block "${name}_y"]
+      [$drop findITerm A] connect $feed
+      [$drop findITerm Y] connect $out
+      $drop setLocation [expr {round($x0 * $dbu)}] [expr {round($line_y * $dbu)}]
+      $drop setPlacementStatus PLACED
+      set feed $out
+    }
     set segment_nets [list $feed]
     for {set k 1} {$k <= $count} {incr k} {
       set name "repeater_[incr repeaters]"
