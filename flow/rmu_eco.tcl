@@ -17,6 +17,50 @@ foreach net [$block getNets] {
 }
 puts "eco: $eco_edits nets renamed apart from the instances of their names"
 
+# Long clock tap inputs
+# A tap that the clock stage moved up the tree can hang on a net whose driver stands far off along its
+# strip. Two south taps of run P15 sat 360 um from the trunk's end and saw 532 and 576 ps of slew on the
+# routed wires, where the limit is 320 ps. Each such input gets tap buffers at even steps along the way.
+set clock_tap_reach 150.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_repeater_master [[ord::get_db] findMaster $clock_tap_buffer]
+set clock_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$input getAvgXY] found x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set steps [expr {int(ceil($distance / $clock_tap_reach))}]
+  if {$steps < 2} {
+    continue
+  }
+  $input disconnect
+  for {set step 1} {$step < $steps} {incr step} {
+    set name "clock_repeater_[incr clock_repeaters]"
+    set buffer [odb::dbInst_create $block $clock_repeater_master $name]
+    set out [odb::dbNet_create $block "${name}_y"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    set x [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $input connect $feed
+  puts "eco: [$inst getName] fed through [expr {$steps - 1}] tap buffers over [format %.0f $distance] um"
+}
+set eco_edits [expr {$eco_edits + $clock_repeaters}]
+
 # Threshold voltage by slack
 # Setup repair swaps cells to SLVT wherever a path misses, and at the top's first pass 49% of the cells
 # were SLVT against the 35% that the specification allows. On the routed, extracted top, each SLVT cell
