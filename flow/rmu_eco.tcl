@@ -42,6 +42,12 @@ foreach inst [$block getInsts] {
   if {$steps < 2} {
     continue
   }
+  # taps and tree nets are kept from repair, so the mark is lifted for the edit
+  set kept [$inst isDoNotTouch]
+  set kept_net [$feed isDoNotTouch]
+  set first_net $feed
+  $inst setDoNotTouch 0
+  $feed setDoNotTouch 0
   $input disconnect
   for {set step 1} {$step < $steps} {incr step} {
     set name "clock_repeater_[incr clock_repeaters]"
@@ -57,6 +63,8 @@ foreach inst [$block getInsts] {
     set feed $out
   }
   $input connect $feed
+  $inst setDoNotTouch $kept
+  $first_net setDoNotTouch $kept_net
   puts "eco: [$inst getName] fed through [expr {$steps - 1}] tap buffers over [format %.0f $distance] um"
 }
 set eco_edits [expr {$eco_edits + $clock_repeaters}]
