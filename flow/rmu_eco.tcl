@@ -69,6 +69,18 @@ foreach inst [$block getInsts] {
 }
 set eco_edits [expr {$eco_edits + $clock_repeaters}]
 
+# New clock nets have no extracted wires, so they are routed and the design extracted again before the
+# hold repair below reads their delay: repaired on ideal wires, run P15's first route missed hold at FF
+# by 30 ps at the distributor's link response inputs, whose tap had two new buffers.
+if {$clock_repeaters > 0} {
+  join_regions
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/9_eco_drc.rpt
+  extract_parasitics -for_timing -ext_model_file $rcx_rules {*}[extraction_options [route_violations $out_dir/9_eco_drc.rpt]]
+  global_route -start_incremental
+}
+
 # Threshold voltage by slack
 # Setup repair swaps cells to SLVT wherever a path misses, and at the top's first pass 49% of the cells
 # were SLVT against the 35% that the specification allows. On the routed, extracted top, each SLVT cell
