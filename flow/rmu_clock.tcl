@@ -155,18 +155,12 @@ clock_tree_synthesis {*}$clock_options -clk_nets [list [$port_net getName]]
 # mean arrivals lay between 397 and 571 ps, and the slices' registers near 507 (their clk pins plus the
 # insertion that their view gives). Each group whose mean arrival comes earlier than the slices'
 # registers by more than clock_balance_tolerance ps gets buffers ahead of its tap, one a round, until it
-# is within it. A group that comes later by more than clock_late_tolerance has its tap moved one
-# buffer up the tree each round, onto the net ahead of the buffer that feeds it: the tree builder sees
-# the taps as plain sinks, so it delays the taps beside the south trunk's end to the far ones' arrival, and the return
+# is within it. A group that comes later by more than that has its tap moved one buffer up the tree
+# each round, onto the net ahead of the buffer that feeds it: the tree builder sees the taps as plain
+# sinks, so it delays the taps beside the south trunk's end to the far ones' arrival, and the return
 # arbiter's group, which also has the deepest tree under its tap, came 60 ps after the slices at
 # placement and set the insertion across levels (631 ps at SS, routed, run P14).
 set clock_balance_tolerance 15.0
-# A tap moves up only when it is this late, and only onto a net whose driver stands within
-# clock_move_reach um of it: with 15 ps and no bound, taps that were 20 to 37 ps late moved two and three
-# levels up on the run P15 placement, two far ends of the south strip landed on the trunk end's own net
-# 360 um away, and their inputs saw 532 and 576 ps of slew on the routed wires.
-set clock_late_tolerance 40.0
-set clock_move_reach 150.0
 set clock_balance_rounds 8
 set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -254,7 +248,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
     if {$mean < $target - $clock_balance_tolerance} {
       lappend early $tap
-    } elseif {$mean > $target + $clock_late_tolerance} {
+    } elseif {$mean > $target + $clock_balance_tolerance} {
       lappend late $tap
     }
   }
@@ -275,18 +269,6 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       continue
     }
     set upstream [$feeder_input getNet]
-    set source [$upstream getFirstOutput]
-    if {$source ne "NULL"} {
-      lassign [$source getAvgXY] found source_x source_y
-    } else {
-      set port_box [[lindex [$upstream getBTerms] 0] getBBox]
-      set source_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-      set source_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    }
-    lassign [[$input getInst] getLocation] tap_x tap_y
-    if {(abs($source_x - $tap_x) + abs($source_y - $tap_y)) / double($dbu) > $clock_move_reach} {
-      continue
-    }
     set old_net [$input getNet]
     $input disconnect
     $input connect $upstream
