@@ -210,9 +210,11 @@ At the top, ``clk`` reaches the registers of the strips through a tap for each g
 along a strip (groups part at gaps of more than 40 um), fed from the port and, for the south strip, by
 a trunk over the slices on M7; the slices' ``clk`` pins share a tap on the north strip. Taps whose
 registers would see the clock more than 15 ps before the slices' registers get delay buffers ahead of
-them. This aims at the 100 ps of skew across the levels, which the routed top of run P14 still misses
-(157.6 ps at SS): the return arbiter's group, behind the south trunk, comes late, and only early taps are
-delayed.
+them, and taps that would see it more than 15 ps after them move one buffer up the tree a round. A tap
+that then hangs more than 150 um from its driver gets tap buffers along the way in the ECO stage. This
+aims at the 100 ps of skew across the levels. The routed top of run P14, which only delayed early taps,
+missed it (157.6 ps at SS) at the return arbiter's group behind the south trunk; the skew of run P15 is
+in its record.
 
 Size
 ----
@@ -284,10 +286,12 @@ that cost 825 ps. The register now stands in the link region, so every cut of th
 longest paths are the plain crossings of the die (run P11).
 
 The wires along the strips are driven by lines of repeaters that the placement stage plans before
-repair: every net whose loads lie 150 um or more along one strip from its driver gets a BUFx12 every
-120 um, each load on the last repeater before it, and the OR chains' gates are OR2x6. Repeaters,
-chain gates and their nets are kept from repair, which had buffered the same wires with small buffers
-every 45 um (run P14).
+repair: every net whose loads lie 150 um or more along one strip from its driver gets an SLVT BUFx16f
+beside its driver, one where the line meets the loads' strip if the driver stands in another, and one
+every 90 um along the strip, each load on the last repeater before it, at most 90 um away. The OR
+chains' gates are OR2x6. Repeaters, chain gates and their output nets are kept from repair, which had
+buffered the same wires with small buffers every 45 um (run P14); the short net from a driver to its
+line's first repeater is left to repair.
 
 Slice pins are on M3 and M5 in a written order. North, west to east: request (0 to 44% of the edge),
 controls and scan, ``clk`` at the middle, egress (50.5 to 100%). South, west to east: R data (0 to
@@ -298,7 +302,8 @@ Power
 
 The slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, which are its supply
 pins; the macros join M5 from their M4 pins. The top carries M8 and M9 straps 1.6 um wide about every
-21.5 um. The 3% static drop is shared as 0.5% in a slice and 2.5% at the top.
+21.5 um. Where an M7 strap ends on the edge of the last M8 strap that it joins (the north edge), it is
+carried on by 50 nm, so that M7 encloses the via's cuts on both ends. The 3% static drop is shared as 0.5% in a slice and 2.5% at the top.
 
 The register files draw about 1.2 mW each through M4 pins 8.3 um long. With two core straps across
 each of them the east one dropped 0.531% (run P8), so the ORT macros have M5 straps of their own every
