@@ -207,3 +207,36 @@ stage did not produce the figure.
      - 0
      - 70% (slices included)
      - :doc:`p14_top_second_pass`
+   * - P15
+     - top
+     - ffe23b3
+     - global route (eight trials of the repeater lines)
+     - -192 to -331
+     - -204 to -581
+     - -9.9 to +5.9
+     - 0
+     - --
+     - --
+     - :doc:`p15_top_third_pass`
+   * - P15
+     - top
+     - ee511a7
+     - detailed route (tap moves bounded; not converged)
+     - -250
+     - -258
+     - -5.9
+     - 0
+     - 351
+     - --
+     - :doc:`p15_top_third_pass`
+   * - P15
+     - top
+     - 2bba99f
+     - GDS, views, whole sign-off
+     - -271
+     - -338
+     - -20.9
+     - 0
+     - 0
+     - 219,065 / 71% (slices included)
+     - :doc:`p15_top_third_pass`

@@ -7,18 +7,19 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P14)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P15)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
 commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11). The top has had its
-second pass to GDS and hand-off views on those slice views (run P14): no router violations, zero
-yield-rule violations, 22.0% SLVT, and a tap for each group of registers with early taps delayed to
-the slices, but setup -478 ps at SS and hold -9.2 ps at FF (2 endpoints) by sign-off, skew 157.6 ps
-and insertion 631.1 ps across the levels. Its whole sign-off run had passed 13 checks, failed
-crossings and lvs only on pending rows that nothing fails under any more (removed since), left
-electrical, slack and drc open, and could not run power and ir, whose slice report was being rewritten
-by the slice's run started beside it; grid, macros, routing, clocks, sdc, constrained, exceptions,
-levels and record had not reported when this was written (`runs/p14_top_second_pass.rst`). Open items stand in `signoff/pending`.
+third pass to GDS and hand-off views on those slice views (run P15): a repeater beside each long
+line's driver and SLVT BUFx16f repeaters every 90 um, no router violations, zero yield-rule
+violations, 29.0% SLVT, and no capacitance misses. Setup still misses by 270.6 ps at SS in the flow's
+final report and in flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across
+the levels is 152.7 ps with 642.1 ps of insertion at SS. Its whole sign-off run had passed 19 checks
+(drc and lvs among them) after two hours, and left electrical (slew over 0.32 ns at 14 pins, up to
+0.400 ns) and slack (setup -248 ps at SS, hold -0.7 ps at FF at 7 endpoints) open; crossings, macros,
+routing, ir, clocks, sdc, constrained, exceptions, levels and record had not reported when this was
+written (`runs/p15_top_third_pass.rst`). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -34,7 +35,7 @@ RTL changes since freeze, each with its reason:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -534 ps (SS) and hold -5.5 ps (FF) in the flow's final report; flat timing -534 ps and -6.3 ps | P14 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -270.6 ps (SS) and hold -20.9 ps (FF, output ports) in the flow's final report; flat timing setup -270.6 ps (SS), hold passes | P15 |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -42,16 +43,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 78,474 standard cells routed | P14 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 84,322 standard cells routed | P15 |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`, routed top) | P11 |
-| SLVT share | 35% of cells or less | slice 18.9%; top 22.0% routed | P14 |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: no router violations (sign-off run in the record) | P14 |
+| SLVT share | 35% of cells or less | slice 18.9%; top 29.0% routed | P15 |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: sign-off DRC and LVS pass | P15 |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 157.6 ps skew, 631.1 ps insertion at SS (misses); slice alone 15 ps, 275 ps | P14 |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 152.7 ps skew, 642.1 ps insertion at SS (misses); slice alone 15 ps, 275 ps | P15 |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P14 |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P15 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
