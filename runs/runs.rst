@@ -240,3 +240,25 @@ stage did not produce the figure.
      - 0
      - 219,065 / 71% (slices included)
      - :doc:`p15_top_third_pass`
+   * - P16
+     - top
+     - 1cfb28b + ECO trial
+     - ECO and final (long line segments split, hold margin 12 ps; not kept)
+     - -276
+     - -346
+     - -25.1
+     - --
+     - 9
+     - --
+     - :doc:`p16_p17_top_trials`
+   * - P17
+     - top
+     - 1cfb28b + hook trial
+     - global route (line nets on M4 to M7; not kept)
+     - -336
+     - -349
+     - +10.6
+     - 0
+     - --
+     - --
+     - :doc:`p16_p17_top_trials`

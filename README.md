@@ -11,15 +11,17 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
 commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11). The top has had its
-third pass to GDS and hand-off views on those slice views (run P15): a repeater beside each long
-line's driver and SLVT BUFx16f repeaters every 90 um, no router violations, zero yield-rule
-violations, 29.0% SLVT, and no capacitance misses. Setup still misses by 270.6 ps at SS in the flow's
-final report and in flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across
-the levels is 152.7 ps with 642.1 ps of insertion at SS. Its whole sign-off run had passed 19 checks
-(drc and lvs among them) after two hours, and left electrical (slew over 0.32 ns at 14 pins, up to
-0.400 ns) and slack (setup -248 ps at SS, hold -0.7 ps at FF at 7 endpoints) open; crossings, macros,
-routing, ir, clocks, sdc, constrained, exceptions, levels and record had not reported when this was
-written (`runs/p15_top_third_pass.rst`). Open items stand in `signoff/pending`.
+third pass to GDS and hand-off views on those slice views (run P15): a repeater beside each long line's
+driver and SLVT BUFx16f repeaters every 90 um, no router violations, zero yield-rule violations, 29.0%
+SLVT, and no capacitance misses. Setup still misses by 270.6 ps at SS in the flow's final report and in
+flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across the levels is 152.7 ps
+with 642.1 ps of insertion at SS. Its whole sign-off was run a second time to its end: every check
+passes except electrical (slew over 0.32 ns at 14 pins, up to 0.400 ns) and slack (setup -248 ps at SS
+and -82 ps at TT, hold -0.7 ps at FF at 7 endpoints), both listed as open
+(`runs/p15_top_third_pass.rst`, `runs/p16_p17_top_trials.rst`). Two later trials on the repeater lines,
+split segments in the ECO (P16) and lines kept to M4 to M7 (P17), did not gain and were not kept, so
+P15 is the top's best routed database and the hand-off views come from it. Open items stand in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
