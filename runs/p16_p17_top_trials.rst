@@ -8,16 +8,22 @@ run again to its end in the meantime, since the first run had not finished when 
 Sign-off of P15 to its end
 --------------------------
 
-The second whole run of 2bba99f on the P15 build took 2 h 47 min to the DRC check (-j 8). Every check
-that had not reported before passed up to the point where this record was written: placement, grid,
-macros, crossings, power, ir and parasitics, next to the 19 that passed in the first run. The results
-at SS agree with the first run to the last digit.
+The second whole run of 2bba99f on the P15 build took 2 h 47 min to the DRC check and 4 h 28 min to
+the clock and constraint audits (-j 8). Of the checks that had not reported in the first run,
+placement, grid, macros, crossings, power, ir, parasitics, constrained and sdc pass, and clocks fails
+on port skew and clock slew, which had not been seen before and now stand in the pending list. The
+timing and slew results agree with the first run to the last digit.
 
 .. code-block:: text
 
    PASS  crossings    8 of 8 items passed, 4878 s
    PASS  ir           2 of 2 items passed, 8299 s
    PASS  drc          3 of 3 items passed, 10024 s
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.093592 ns (at most 0.05), u_return.read_room[0]
+                      at 0.4609, mean 0.5545; 6 of 6875 port registers over
+                      fail slew/func/TT: 95.734 ps (at most 60), u_steering.req_id[0]; 60 pins over
+   PASS  constrained  19 of 19 items passed, 16094 s
+   PASS  sdc          21 of 21 items passed, 16098 s
    OPEN  electrical   fail slew/func/SS: 14 pins over; worst load_slew145913/A 0.4002 ns (at most 0.32),
                       repeater_10135/A 0.3949 ns
    OPEN  slack        fail setup/func/SS: -0.24832 ns, u_distributor.send_lanes[2][3]$_DFF_P_/QN to

@@ -16,8 +16,9 @@ driver and SLVT BUFx16f repeaters every 90 um, no router violations, zero yield-
 SLVT, and no capacitance misses. Setup still misses by 270.6 ps at SS in the flow's final report and in
 flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across the levels is 152.7 ps
 with 642.1 ps of insertion at SS. Its whole sign-off was run a second time to its end: every check
-passes except electrical (slew over 0.32 ns at 14 pins, up to 0.400 ns) and slack (setup -248 ps at SS
-and -82 ps at TT, hold -0.7 ps at FF at 7 endpoints), both listed as open
+passes except electrical (slew over 0.32 ns at 14 pins, up to 0.400 ns), slack (setup -248 ps at SS and
+-82 ps at TT, hold -0.7 ps at FF at 7 endpoints) and clocks (port skew 93.6 ps at 6 port registers of
+the return arbiter, clock slew 95.7 ps at TT at 60 pins), all listed as open
 (`runs/p15_top_third_pass.rst`, `runs/p16_p17_top_trials.rst`). Two later trials on the repeater lines,
 split segments in the ECO (P16) and lines kept to M4 to M7 (P17), did not gain and were not kept, so
 P15 is the top's best routed database and the hand-off views come from it. Open items stand in
