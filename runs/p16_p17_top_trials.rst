@@ -10,8 +10,10 @@ Sign-off of P15 to its end
 
 The second whole run of 2bba99f on the P15 build took 2 h 47 min to the DRC check and 4 h 28 min to
 the clock and constraint audits (-j 8). Of the checks that had not reported in the first run,
-placement, grid, macros, crossings, power, ir, parasitics, constrained and sdc pass, and clocks fails
-on port skew and clock slew, which had not been seen before and now stand in the pending list. The
+placement, grid, macros, crossings, power, ir, parasitics, constrained, sdc, exceptions, routing and
+goals pass. clocks fails on port skew and clock slew, and levels fails because the slice report placed
+beside the build was not taken as a judgement of the slice GDS that the top read; both had not been
+seen before and now stand in the pending list. The verdict is SIGNOFF FAIL, with 25 checks passed. The
 timing and slew results agree with the first run to the last digit.
 
 .. code-block:: text

@@ -18,11 +18,11 @@ flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across
 with 642.1 ps of insertion at SS. Its whole sign-off was run a second time to its end: every check
 passes except electrical (slew over 0.32 ns at 14 pins, up to 0.400 ns), slack (setup -248 ps at SS and
 -82 ps at TT, hold -0.7 ps at FF at 7 endpoints) and clocks (port skew 93.6 ps at 6 port registers of
-the return arbiter, clock slew 95.7 ps at TT at 60 pins), all listed as open
-(`runs/p15_top_third_pass.rst`, `runs/p16_p17_top_trials.rst`). Two later trials on the repeater lines,
-split segments in the ECO (P16) and lines kept to M4 to M7 (P17), did not gain and were not kept, so
-P15 is the top's best routed database and the hand-off views come from it. Open items stand in
-`signoff/pending`.
+the return arbiter, clock slew 95.7 ps at TT at 60 pins) and levels (the slice report beside the build
+was not taken for the slice GDS that the top read), all listed as open (`runs/p15_top_third_pass.rst`,
+`runs/p16_p17_top_trials.rst`). Two later trials on the repeater lines, split segments in the ECO (P16)
+and lines kept to M4 to M7 (P17), did not gain and were not kept, so P15 is the top's best routed
+database and the hand-off views come from it. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
