@@ -12,12 +12,15 @@ set macro_libs [dict get $macro_libs_by_corner slow]
 set dont_use {*x1p*_ASAP7* DFFHQx4* SDFL* DFFL* DFFASR* ICGx*DC*}
 
 # floorplan
-# 14600 sites by 1460 rows. Slices start 45.12 um up, on the 0.192 um step of M4 and M6, and 91.728 um
+# 14592 sites by 1532 rows. Slices start 55.104 um up, on the 0.192 um step of M4 and M6, and 91.728 um
 # apart, on the 0.144 um step of M3 and M5, so their pins meet the top's tracks.
-set die_area {0 0 788.4 394.2}
-set core_area {0.216 0.27 788.184 393.93}
+# The strips are 54.8 um high, where the die's aspect ratio of 1.9 to 1 allows. At 44.8 um (run P15) a
+# cut across a strip met 1,170 to 1,500 nets with 64 to 71% of its M4 and M6 tracks taken, and the lines
+# across the die wandered onto M2 and over every layer, 127 to 167 um of wire for each 90 um segment.
+set die_area {0 0 788.4 414.18}
+set core_area {0.216 0.27 788.184 413.91}
 set slice_master rmu_slice
-set slice_origin {31.248 45.12}
+set slice_origin {31.248 55.104}
 set slice_pitch 91.728
 set macro_halo 4.0
 
@@ -79,7 +82,9 @@ set clock_max_slew 55
 set clock_tap_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_pins {}
 set keep_clock_tree 1
-set hold_margin 5
+# With 5 ps of margin the routed top of run P15 still missed hold at FF by 0.7 ps at sign-off, at 7 of
+# slice 7's egress outputs into the middle register
+set hold_margin 8
 
 # routing
 set route_start_setup_miss 20

@@ -144,9 +144,44 @@ global_connect
 join_regions
 detailed_placement
 
-# trees under the taps and for cfg_clk, then the south end's net, then the port's net over the taps
+# Wide gated nets
+# A net behind a clock gate gets a tree only if it is listed. On the routed top of run P15 four of the
+# steering's gates each drove 15 registers spread over up to 96 um, and those clock pins saw 96 ps of
+# slew at TT, where sign-off allows 60. Every gated net whose registers spread wider than
+# clock_gated_span um is listed with the taps.
+set clock_gated_span 60.0
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq {}} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $clock_gated_span} {
+    lappend gated_nets [$gated getName]
+  }
+}
+puts "clock: [llength $gated_nets] gated nets wider than $clock_gated_span um get a tree of their own"
+
+# trees under the taps, the wide gated nets and cfg_clk, then the south end's net, then the port's net
+# over the taps
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-clock_tree_synthesis {*}$clock_options -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
+clock_tree_synthesis {*}$clock_options -clk_nets [concat $tap_nets $gated_nets [list [$cfg_net getName]]]
 clock_tree_synthesis {*}$clock_options -clk_nets [list [$south_net getName]]
 clock_tree_synthesis {*}$clock_options -clk_nets [list [$port_net getName]]
 

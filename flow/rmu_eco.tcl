@@ -69,16 +69,80 @@ foreach inst [$block getInsts] {
 }
 set eco_edits [expr {$eco_edits + $clock_repeaters}]
 
-# New clock nets have no extracted wires, so they are routed and the design extracted again before the
-# hold repair below reads their delay: repaired on ideal wires, run P15's first route missed hold at FF
-# by 30 ps at the distributor's link response inputs, whose tap had two new buffers.
-if {$clock_repeaters > 0} {
+# New clock nets have no extracted wires, so they are routed and the design extracted again before
+# timing reads their delay: repaired on ideal wires, run P15's first route missed hold at FF by 30 ps at
+# the distributor's link response inputs, whose tap had two new buffers.
+proc route_new_clock_nets {} {
   join_regions
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $out_dir/9_eco_drc.rpt
-  extract_parasitics -for_timing -ext_model_file $rcx_rules {*}[extraction_options [route_violations $out_dir/9_eco_drc.rpt]]
+  detailed_route -output_drc $::out_dir/9_eco_drc.rpt
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules {*}[extraction_options [route_violations $::out_dir/9_eco_drc.rpt]]
   global_route -start_incremental
+}
+if {$clock_repeaters > 0} {
+  route_new_clock_nets
+}
+
+# Port registers' clock
+# Sign-off holds the clock arrival of every register at a data port within 50 ps of their mean. On run
+# P15 the return arbiter's registers behind axi_rready and axi_bready came 93.6 ps early at SS, under
+# the tap beside the south trunk's end, and those registers launch only scan paths. Registers at the
+# AXI and link ports that come earlier than the mean by more than port_skew_tolerance ps take delay
+# buffers on their clock pins, a buffer a round for all the early pins of one clock net.
+set port_skew_tolerance 40.0
+set port_delay_rounds 5
+set port_delay_master BUFx4_ASAP7_75t_L
+set port_inputs [get_ports -quiet {axi_* lreq_* lrsp_*} -filter "direction==input"]
+set port_outputs [get_ports -quiet {axi_* lreq_* lrsp_*} -filter "direction==output"]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set port_clock_pins [dict create]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {[dict exists $registers $name] && [get_pins -quiet $name/CLK] ne ""} {
+    dict set port_clock_pins $name/CLK 1
+  }
+}
+set port_delays 0
+for {set round 0} {$round < $port_delay_rounds} {incr round} {
+  set arrivals [dict create]
+  set sum 0.0
+  foreach name [dict keys $port_clock_pins] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    dict set arrivals $name $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / max(1, [dict size $arrivals])}]
+  set early [dict create]
+  dict for {name arrival} $arrivals {
+    if {$arrival < $mean - $port_skew_tolerance} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+  }
+  if {$round == 0} {
+    puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d earlier by over %.0f ps" \
+      [dict size $arrivals] $mean [llength [concat {*}[dict values $early]]] $port_skew_tolerance]
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  # tree nets are kept from repair, so the mark is lifted for the edit
+  dict for {net pins} $early {
+    set db_net [$block findNet $net]
+    set kept [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    set name "clock_port_delay_[incr port_delays]"
+    insert_buffer -buffer_cell $port_delay_master -load_pins $pins -buffer_name $name -net_name ${name}_y
+    $db_net setDoNotTouch $kept
+  }
+}
+puts "eco: $port_delays delay buffers on port registers' clock pins"
+set eco_edits [expr {$eco_edits + $port_delays}]
+if {$port_delays > 0} {
+  route_new_clock_nets
 }
 
 # Threshold voltage by slack
