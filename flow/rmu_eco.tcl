@@ -84,64 +84,45 @@ if {$clock_repeaters > 0} {
   route_new_clock_nets
 }
 
-# Port registers' clock
-# Sign-off holds the clock arrival of every register at a data port within 50 ps of their mean. On run
-# P15 the return arbiter's registers behind axi_rready and axi_bready came 93.6 ps early at SS, under
-# the tap beside the south trunk's end, and those registers launch only scan paths. Registers at the
-# AXI and link ports that come earlier than the mean by more than port_skew_tolerance ps take delay
-# buffers on their clock pins, a buffer a round for all the early pins of one clock net.
-set port_skew_tolerance 40.0
-set port_delay_rounds 5
-set port_delay_master BUFx4_ASAP7_75t_L
-set port_inputs [get_ports -quiet {axi_* lreq_* lrsp_*} -filter "direction==input"]
-set port_outputs [get_ports -quiet {axi_* lreq_* lrsp_*} -filter "direction==output"]
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-set port_clock_pins [dict create]
-foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
-  set name [get_full_name $cell]
-  if {[dict exists $registers $name] && [get_pins -quiet $name/CLK] ne ""} {
-    dict set port_clock_pins $name/CLK 1
+# Clock trunks off their layers
+# The router keeps trunk nets to the clock layers only as far as it can: on the routed top of run P18 it
+# left pieces of M2 10 to 46 um long on eight trunk nets in the north strip. Each trunk net with a wire
+# over a micron long on another layer loses its wires and is routed anew, on the layers that the yield
+# rules gave it when the design was read.
+set trunk_layers {}
+lassign [split $clock_layers -] low_layer high_layer
+set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
+set high_level [[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low_level && [$layer getRoutingLevel] <= $high_level} {
+    lappend trunk_layers [$layer getName]
   }
 }
-set port_delays 0
-for {set round 0} {$round < $port_delay_rounds} {incr round} {
-  set arrivals [dict create]
-  set sum 0.0
-  foreach name [dict keys $port_clock_pins] {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    dict set arrivals $name $arrival
-    set sum [expr {$sum + $arrival}]
+set trunks [trunk_nets]
+set trunks_rerouted 0
+foreach net $trunks {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
   }
-  set mean [expr {$sum / max(1, [dict size $arrivals])}]
-  set early [dict create]
-  dict for {name arrival} $arrivals {
-    if {$arrival < $mean - $port_skew_tolerance} {
-      dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  set off 0
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $trunk_layers \
+        && max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) > $dbu} {
+      set off 1
+      break
     }
   }
-  if {$round == 0} {
-    puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d earlier by over %.0f ps" \
-      [dict size $arrivals] $mean [llength [concat {*}[dict values $early]]] $port_skew_tolerance]
-  }
-  if {[dict size $early] == 0} {
-    break
-  }
-  # tree nets are kept from repair, so the mark is lifted for the edit
-  dict for {net pins} $early {
-    set db_net [$block findNet $net]
-    set kept [$db_net isDoNotTouch]
-    $db_net setDoNotTouch 0
-    set name "clock_port_delay_[incr port_delays]"
-    insert_buffer -buffer_cell $port_delay_master -load_pins $pins -buffer_name $name -net_name ${name}_y
-    $db_net setDoNotTouch $kept
+  if {$off} {
+    odb::dbWire_destroy $wire
+    incr trunks_rerouted
   }
 }
-puts "eco: $port_delays delay buffers on port registers' clock pins"
-set eco_edits [expr {$eco_edits + $port_delays}]
-if {$port_delays > 0} {
+puts "eco: [llength $trunks] trunk nets, $trunks_rerouted of them routed anew on $trunk_layers"
+if {$trunks_rerouted > 0} {
   route_new_clock_nets
 }
 
