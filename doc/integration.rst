@@ -18,7 +18,7 @@ Outline and pins
 =====================  =================================================================================
 Item                   Value
 =====================  =================================================================================
-Die                    788.4 x 394.2 um, long in the west-to-east direction of the data flow
+Die                    788.4 x 414.18 um, long in the west-to-east direction of the data flow
 AXI port               west edge: AR, AW and W in the upper half, R and B in the lower half
 Link channels          east edge: request channel in the upper half, response channel in the lower half
 Register port          north edge, 19% to 28% of its length from the west

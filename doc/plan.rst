@@ -256,9 +256,16 @@ W x H near 25,300 um2 gives W = 83.7 um and H = 304 um. On the site grid the sli
 788.4 x 394.2 um, 2.0 to 1: slices at x = 31.248 + 91.728 i um (channels of 8.03 um), y = 45.12 um,
 strips of 45 um north and south and 31 um west and east.
 
-These outlines are fixed at RTL freeze: the slice is 83.7 x 304.02 um (25,446 um2) and the die 788.4 x
+These outlines were fixed at RTL freeze: the slice is 83.7 x 304.02 um (25,446 um2) and the die 788.4 x
 394.2 um (310,787 um2), 2.0 to 1 with its long side west to east. With the atomic RTL the slice starts
 at 50.4% utilization after global placement (run P9).
+
+The slice outline stands. The die has since grown to 788.4 x 414.18 um (326,540 um2, 1.90 to 1), with
+the slices at y = 55.104 um and strips of 54.8 um north and south, the tallest that the 2:1 target
+allows within 5%. The reason is routing room along the strips: in the 45 um strips a cut across a strip
+met 1,170 to 1,500 nets with 64 to 71% of its M4 and M6 tracks taken, and each 90 um segment of a line
+across the die used 127 to 167 um of wire over every layer (run P15). With the taller strips, global
+routing read setup -193 ps at SS against -279 ps (run P18).
 
 Inside a slice the ROB macros stand in two columns flush with the west edge (mirrored) and the east edge,
 from 24 um above the south edge up to 108 um, with their pins facing the middle. The two ORT macros

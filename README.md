@@ -7,7 +7,7 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P15)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P18)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
 commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11). The top has had its
@@ -26,7 +26,8 @@ database and the hand-off views come from it. Open items stand in `signoff/pendi
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
-outline is 83.7 x 304.02 um (25,446 um2), and the die 788.4 x 394.2 um (310,787 um2, 2.0:1, west to east).
+outline is 83.7 x 304.02 um (25,446 um2). The die was 788.4 x 394.2 um at freeze and is now 788.4 x
+414.18 um (326,540 um2, 1.90:1, west to east), with taller strips for the wires across the die (doc/plan.rst).
 
 RTL changes since freeze, each with its reason:
 
@@ -38,7 +39,7 @@ RTL changes since freeze, each with its reason:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -270.6 ps (SS) and hold -20.9 ps (FF, output ports) in the flow's final report; flat timing setup -270.6 ps (SS), hold passes | P15 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -245.2 ps (SS) and hold +7.7 ps (FF) in the flow's final report; flat timing setup -245.2 ps (SS) and +35.8 ps (FF), hold passes in both modes | P18 |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -46,16 +47,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 84,322 standard cells routed | P15 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 84,413 standard cells routed | P18 |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 394.2 um (2.0:1), channels 8.03 um (`make outline`, routed top) | P11 |
-| SLVT share | 35% of cells or less | slice 18.9%; top 29.0% routed | P15 |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass; top: sign-off DRC and LVS pass | P15 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P18 |
+| SLVT share | 35% of cells or less | slice 18.9%; top 30.3% routed | P18 |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P14 views); top: sign-off DRC and LVS pass on P15, not yet run on P18 | P15 |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 152.7 ps skew, 642.1 ps insertion at SS (misses); slice alone 15 ps, 275 ps | P15 |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 174.0 ps skew, 661.8 ps insertion at SS (misses; P15: 152.7 and 642.1); slice alone 15 ps, 275 ps | P18 |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P15 |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P18 |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
