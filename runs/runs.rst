@@ -262,3 +262,25 @@ stage did not produce the figure.
      - --
      - --
      - :doc:`p16_p17_top_trials`
+   * - P18
+     - top
+     - f2459b4
+     - global route (strips 54.8 um high; variant P18b with lines on M4 to M7 not kept)
+     - -193
+     - -166
+     - +8.0
+     - 0
+     - --
+     - --
+     - :doc:`p18_top_taller_strips`
+   * - P18
+     - top
+     - bb02d5f
+     - GDS, views, sign-off of the timing and level checks
+     - -245
+     - -207
+     - +7.7
+     - 0
+     - 0
+     - 219,084 / 67% (slices included)
+     - :doc:`p18_top_taller_strips`

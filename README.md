@@ -10,19 +10,19 @@ partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (
 ![The top routed: eight slices between the north and south strips (run P18)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
-commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11). The top has had its
-third pass to GDS and hand-off views on those slice views (run P15): a repeater beside each long line's
-driver and SLVT BUFx16f repeaters every 90 um, no router violations, zero yield-rule violations, 29.0%
-SLVT, and no capacitance misses. Setup still misses by 270.6 ps at SS in the flow's final report and in
-flat timing (P14: 534 ps), on crossings of the die in one cycle, and skew across the levels is 152.7 ps
-with 642.1 ps of insertion at SS. Its whole sign-off was run a second time to its end: every check
-passes except electrical (slew over 0.32 ns at 14 pins, up to 0.400 ns), slack (setup -248 ps at SS and
--82 ps at TT, hold -0.7 ps at FF at 7 endpoints) and clocks (port skew 93.6 ps at 6 port registers of
-the return arbiter, clock slew 95.7 ps at TT at 60 pins) and levels (the slice report beside the build
-was not taken for the slice GDS that the top read), all listed as open (`runs/p15_top_third_pass.rst`,
-`runs/p16_p17_top_trials.rst`). Two later trials on the repeater lines, split segments in the ECO (P16)
-and lines kept to M4 to M7 (P17), did not gain and were not kept, so P15 is the top's best routed
-database and the hand-off views come from it. Open items stand in `signoff/pending`.
+commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11), and again at 23aa829
+on the same GDS, whose digest its report now records. The top has had its fourth pass to GDS and
+hand-off views on those slice views (run P18), with strips 10 um taller than before: SLVT BUFx16f
+repeaters every 90 um, no router violations, zero yield-rule violations, 30.3% SLVT and no capacitance
+misses. Setup still misses by 245.2 ps at SS in the flow's final report and in flat timing (P15: 270.6
+ps), on crossings of the die in one cycle; the fast corner and hold pass in flat timing. Skew across the
+levels is 174.0 ps with 661.8 ps of insertion at SS. Its sign-off of the timing and level checks gives
+setup -224 ps at SS and -49 ps at TT, hold passing, slew over 0.32 ns at 10 pins (up to 0.527 ns) and
+`levels` passing; placement, grid, macros, corners and parasitics pass, and the clock and constraint
+audits had not ended when this was written. P18's whole sign-off has not been run; P15's whole run
+passed every other check, DRC and LVS included (`runs/p18_top_taller_strips.rst`,
+`runs/p15_top_third_pass.rst`). P18 is the top's best routed database and the hand-off views come from
+it. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -101,3 +101,6 @@ counterexamples with atomics that return data run apart from the sign-off bench.
 `signoff/pending`.
 
 `build/` holds every output and is not committed; it may be a link to a larger disk.
+Sign-off runs take the build folder by a path under the project's root (`-D build=build/NAME`), even
+where `build` is such a link: a run records the digests of the files under the root only, and the top's
+`levels` check finds the slice's GDS among the slice report's records.
