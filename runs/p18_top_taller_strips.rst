@@ -153,10 +153,25 @@ The top's sign-off of bb02d5f on the P18 build ran the timing checks, ``levels``
    PASS  macros       7 of 7 items passed, 5422 s
 
 The audits behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` run one at a time on one
-thread; the shift mode's had taken 55 minutes and the func mode's had not started when this record was
-written, so those four checks have no result on P18 here. ``levels`` was run alone on the same build
-(``--only levels``, its own output folder): the item ``rmu_slice`` passes, and the check fails only on
-the pending row for ``levels``, which nothing fails under any more. The row was taken out.
+thread, 73 minutes for the shift mode and 78 for func. The run ended 4 h after its start:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 14288 s
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.091601 ns (at most 0.05),
+                      u_write_fence.park_payload[1][621]$_DFFE_PP_/CLK at 0.6138, mean 0.5222;
+                      4 of 6873 port registers over
+                      fail port_skew/func/TT/clk: 0.066352 ns, 2 over; func/FF/clk: 0.052508 ns, 1 over
+   PASS  constrained  19 of 19 items passed, 14290 s
+   PASS  sdc          21 of 21 items passed, 14293 s
+   FAIL  levels       fail pending/*: nothing fails under the pending row rmu:levels: remove the row
+   SIGNOFF FAIL rmu (not signed off): 8 passed; failed: levels; open: slack, clocks, electrical
+
+The clock slew at TT passes now (56.8 ps against 60, P15: 95.7 ps), so the trees under the wide gated
+nets did what they were for. Port skew moved to the other side: the worst port register is now a late
+one behind a gated tree, 91.6 ps after the mean. ``levels`` passes its item ``rmu_slice`` and fails only
+on the pending row, which this run read at bb02d5f and which has since been taken out. The same was
+seen in a run of ``levels`` alone.
 
 Against P15's whole run, setup at SS is 24 ps better with 1,683 fewer failing endpoints, TT is 33 ps
 better, and hold now passes at FF (P15: -0.7 ps). The worst slews got worse. repeater_10054 and

@@ -18,8 +18,9 @@ misses. Setup still misses by 245.2 ps at SS in the flow's final report and in f
 ps), on crossings of the die in one cycle; the fast corner and hold pass in flat timing. Skew across the
 levels is 174.0 ps with 661.8 ps of insertion at SS. Its sign-off of the timing and level checks gives
 setup -224 ps at SS and -49 ps at TT, hold passing, slew over 0.32 ns at 10 pins (up to 0.527 ns) and
-`levels` passing; placement, grid, macros, corners and parasitics pass, and the clock and constraint
-audits had not ended when this was written. P18's whole sign-off has not been run; P15's whole run
+`levels` passing its slice item; placement, grid, macros, corners, parasitics, sdc, constrained and
+exceptions pass, and clocks passes the clock slew at TT but misses port skew by 41.6 ps at 4 registers
+behind a gated tree. P18's whole sign-off has not been run; P15's whole run
 passed every other check, DRC and LVS included (`runs/p18_top_taller_strips.rst`,
 `runs/p15_top_third_pass.rst`). P18 is the top's best routed database and the hand-off views come from
 it. Open items stand in `signoff/pending`.
