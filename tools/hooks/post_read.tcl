@@ -11,3 +11,20 @@ if {$::level eq "rmu"} {
   set_opt_config -area_per_period 10
   set_effort high
 }
+
+# Steps that the layout scripts ask for by name, in laypnr's own commands
+
+# nets held to a range of routing layers, by name
+proc hold_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# opens, dead ends and loops in the routed metal
+proc wiring_fault_count {} {
+  return [check_wiring]
+}
+
+# setup and hold repair on the extracted wires, each round routed and extracted again
+proc repair_routed_wires {args} {
+  repair_routed_timing {*}$args
+}
