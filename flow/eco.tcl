@@ -31,7 +31,7 @@ if {[file exists $eco_file]} {
 }
 puts "eco: $eco_edits edits from [expr {[file exists $eco_file] ? $eco_file : {no ECO file}}]"
 
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 set route_violations [route_violations $out_dir/9_eco_drc.rpt]
 set extract_options [extraction_options $route_violations]
 puts "eco: $wiring_faults wiring faults, $route_violations routing violations"

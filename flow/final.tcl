@@ -11,7 +11,7 @@ run_hook post_read
 source $flow_dir/reports.tcl
 
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 set route_violations [route_violations $out_dir/10_final_drc.rpt]
 set extract_options [extraction_options $route_violations]
 puts "final: $wiring_faults wiring faults, $route_violations routing violations"

@@ -44,7 +44,7 @@ detailed_route -output_drc $out_dir/8_route_drc.rpt -verbose 1
 # repair on extracted wires; each round is routed and extracted again, and kept only if it gains
 set rcx_rules $platform/rcx_patterns.rules
 if {![info exists routed_repair] || $routed_repair} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
+  repair_routed_wires -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -output_drc $out_dir/8_route_drc.rpt]
 } else {
   puts "route: no repair on the routed wires at this level"
@@ -53,7 +53,7 @@ if {![info exists routed_repair] || $routed_repair} {
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 set route_violations [route_violations $out_dir/8_route_drc.rpt]
 set extract_options [extraction_options $route_violations]
 puts "route: $wiring_faults wiring faults, $route_violations routing violations"

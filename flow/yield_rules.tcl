@@ -79,7 +79,7 @@ proc trunk_nets {} {
 
 set trunks [trunk_nets]
 if {$trunks ne {}} {
-  set_net_routing -layers $clock_layers [lmap net $trunks {$net getName}]
+  hold_net_layers $clock_layers [lmap net $trunks {$net getName}]
   puts "yield rules: [llength $trunks] trunk nets held to $clock_layers"
 }
 
