@@ -295,7 +295,10 @@ longest paths are the plain crossings of the die (run P11).
 The wires along the strips are driven by lines of repeaters that the placement stage plans before
 repair: every net whose loads lie 150 um or more along one strip from its driver gets an SLVT BUFx16f
 beside its driver, one where the line meets the loads' strip if the driver stands in another, and one
-every 90 um along the strip, each load on the last repeater before it, at most 90 um away. The OR
+every 90 um of wire along the line's path, each load on the last repeater before it, at most 90 um away.
+A rise of up to 60 um from the driver to the loads' strip counts as wire of the first segment. Loads in
+the west or east strip at the slices' height are reached along the driver's strip and then down or up
+the side strip, with a repeater at the corner, since no repeater can stand over a slice. The OR
 chains' gates are OR2x6. Repeaters, chain gates and their output nets are kept from repair, which had
 buffered the same wires with small buffers every 45 um (run P14); the short net from a driver to its
 line's first repeater is left to repair.
