@@ -20,13 +20,15 @@ puts "eco: $eco_edits nets renamed apart from the instances of their names"
 # Long clock tap inputs
 # A tap that the clock stage moved up the tree can hang on a net whose driver stands far off along its
 # strip. Two south taps of run P15 sat 360 um from the trunk's end and saw 532 and 576 ps of slew on the
-# routed wires, where the limit is 320 ps. Each such input gets tap buffers at even steps along the way.
+# routed wires, where the limit is 320 ps. The tree builder's own buffers can too: on run P19 a leaf
+# buffer under the south trunk's end stood 296 um from it and saw 327 ps. Each such input gets tap
+# buffers at even steps along the way.
 set clock_tap_reach 150.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_repeater_master [[ord::get_db] findMaster $clock_tap_buffer]
 set clock_repeaters 0
 foreach inst [$block getInsts] {
-  if {![string match clock_tap_* [$inst getName]]} {
+  if {![string match clock_tap_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
     continue
   }
   set input [$inst findITerm A]
@@ -187,6 +189,38 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 set eco_edits [expr {$eco_edits + [dict size $vt_swapped]}]
 puts "eco: [dict size $vt_swapped] cells to LVT, $reverted taken back; setup WNS [format %.1f $wns_before] ps before, [format %.1f [sta::worst_slack -max]] ps after"
+
+# Slew on the extracted wires
+# Repair stops at global routing here, and on the routed top of run P18 ten pins broke the 320 ps slew
+# limit at SS: a scan flop that drove a line's head repeater and a gate 52 um away, a weak enable driver,
+# and kept line and chain nets of 150 um and more. Repair runs on the extracted wires, and each kept net
+# with a load over slew_release ps is released for it.
+set slew_release 300.0
+set released {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
+      $net setDoNotTouch 0
+      lappend released [$net getName]
+      break
+    }
+  }
+}
+set cells_before [llength [$block getInsts]]
+repair_design
+set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
+foreach name $released {
+  [$block findNet $name] setDoNotTouch 1
+}
+set eco_edits [expr {$eco_edits + $slew_cells}]
+puts "eco: [llength $released] kept nets released for slew repair, $slew_cells cells added"
 
 # Hold on the extracted wires
 # Repair stops at global routing at this level, and the routed, extracted top of run P14 missed hold at
