@@ -28,3 +28,30 @@ proc wiring_fault_count {} {
 proc repair_routed_wires {args} {
   repair_routed_timing {*}$args
 }
+
+# trial: the repeater lines' nets get a length limit of a fifth over their span
+if {$::level eq "rmu"} {
+  set limited 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match repeater_*_y [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span < 40} {
+      continue
+    }
+    set_net_routing -max_length [format %.1f [expr {1.2 * $span + 5}]] [$net getName]
+    incr limited
+  }
+  puts "trial: $limited line nets limited in length"
+}
