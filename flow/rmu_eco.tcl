@@ -20,10 +20,12 @@ puts "eco: $eco_edits nets renamed apart from the instances of their names"
 # Long clock tap inputs
 # A tap that the clock stage moved up the tree can hang on a net whose driver stands far off along its
 # strip. Two south taps of run P15 sat 360 um from the trunk's end and saw 532 and 576 ps of slew on the
-# routed wires, where the limit is 320 ps. The tree builder's own buffers can too: on run P19 a leaf
-# buffer under the south trunk's end stood 296 um from it and saw 327 ps. Each such input gets tap
-# buffers at even steps along the way.
+# routed wires, where the limit is 320 ps. Each such input gets tap buffers at even steps along the way.
+# The tree builder's own buffers are left alone unless their input's slew comes near the limit: on run
+# P19 a leaf buffer under the south trunk's end stood 296 um from it and saw 327 ps, while feeding every
+# buffer over 150 um cost the upper tree's balance 36 ps of setup and 1,400 hold buffers.
 set clock_tap_reach 150.0
+set clock_input_slew 280.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_repeater_master [[ord::get_db] findMaster $clock_tap_buffer]
 set clock_repeaters 0
@@ -43,6 +45,12 @@ foreach inst [$block getInsts] {
   set steps [expr {int(ceil($distance / $clock_tap_reach))}]
   if {$steps < 2} {
     continue
+  }
+  if {[string match clkbuf_* [$inst getName]]} {
+    set pin [get_pins [$inst getName]/A]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_input_slew} {
+      continue
+    }
   }
   # taps and tree nets are kept from repair, so the mark is lifted for the edit
   set kept [$inst isDoNotTouch]
@@ -226,6 +234,10 @@ puts "eco: [llength $released] kept nets released for slew repair, $slew_cells c
 # Repair stops at global routing at this level, and the routed, extracted top of run P14 missed hold at
 # FF by up to 48 ps (the return arbiter's registers behind the slices' outputs, whose tap is the latest).
 # Hold buffers go in here, before the incremental routing that follows this file.
+# Ports are timed against the mean clock arrival at the registers, which the clock edits above move, so
+# the constraints are read again first: on run P19b a tap fed through 313 um raised the mean, and the
+# final report found hold misses of up to 41.6 ps at FF at the R data outputs that this repair had not seen.
+load_constraints
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
