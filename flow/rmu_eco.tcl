@@ -238,8 +238,11 @@ puts "eco: [llength $released] kept nets released for slew repair, $slew_cells c
 # the constraints are read again first: on run P19b a tap fed through 313 um raised the mean, and the
 # final report found hold misses of up to 41.6 ps at FF at the R data outputs that this repair had not seen.
 load_constraints
+# Routing the ECO's own cells then moves wires that this repair timed: on run P19b hold at FF went from
+# +7.1 ps here to -7.9 ps on the routed ECO (the R output's skid registers), so the margin is wider here.
+set eco_hold_margin [expr {$hold_margin + 15}]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set eco_edits [expr {$eco_edits + $hold_cells}]
 puts "eco: $hold_cells hold buffers, hold WNS at FF [format %.1f [sta::worst_slack -min -corner fast]] ps"
