@@ -82,7 +82,7 @@ set eco_edits [expr {$eco_edits + $clock_repeaters}]
 # New clock nets have no extracted wires, so they are routed and the design extracted again before
 # timing reads their delay: repaired on ideal wires, run P15's first route missed hold at FF by 30 ps at
 # the distributor's link response inputs, whose tap had two new buffers.
-proc route_new_clock_nets {} {
+proc route_and_extract {} {
   join_regions
   detailed_placement
   global_route -end_incremental
@@ -91,7 +91,7 @@ proc route_new_clock_nets {} {
   global_route -start_incremental
 }
 if {$clock_repeaters > 0} {
-  route_new_clock_nets
+  route_and_extract
 }
 
 # Clock trunks off their layers
@@ -133,7 +133,7 @@ foreach net $trunks {
 }
 puts "eco: [llength $trunks] trunk nets, $trunks_rerouted of them routed anew on $trunk_layers"
 if {$trunks_rerouted > 0} {
-  route_new_clock_nets
+  route_and_extract
 }
 
 # Threshold voltage by slack
@@ -238,11 +238,15 @@ puts "eco: [llength $released] kept nets released for slew repair, $slew_cells c
 # the constraints are read again first: on run P19b a tap fed through 313 um raised the mean, and the
 # final report found hold misses of up to 41.6 ps at FF at the R data outputs that this repair had not seen.
 load_constraints
-# Routing the ECO's own cells then moves wires that this repair timed: on run P19b hold at FF went from
-# +7.1 ps here to -7.9 ps on the routed ECO (the R output's skid registers), so the margin is wider here.
-set eco_hold_margin [expr {$hold_margin + 15}]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+# Routing the hold buffers moves wires that the repair timed: on run P19b hold at FF went from +7.1 ps
+# here to -7.9 ps on the routed ECO (the R output's skid registers), and 15 ps more margin in one round
+# took 16,203 buffers in place of 888. The buffers are routed and extracted, and a second round mends
+# what remains.
+route_and_extract
+load_constraints
+repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set eco_edits [expr {$eco_edits + $hold_cells}]
 puts "eco: $hold_cells hold buffers, hold WNS at FF [format %.1f [sta::worst_slack -min -corner fast]] ps"
