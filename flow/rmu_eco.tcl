@@ -204,34 +204,31 @@ puts "eco: [dict size $vt_swapped] cells to LVT, $reverted taken back; setup WNS
 # and kept line and chain nets of 150 um and more. Repair runs on the extracted wires, and each kept net
 # with a load over slew_release ps is released for it.
 set slew_release 300.0
-proc repair_slew {} {
-  set released {}
-  foreach net [$::block getNets] {
-    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+set released {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::slew_release} {
-        $net setDoNotTouch 0
-        lappend released [$net getName]
-        break
-      }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
+      $net setDoNotTouch 0
+      lappend released [$net getName]
+      break
     }
   }
-  set cells_before [llength [$::block getInsts]]
-  repair_design
-  set cells [expr {[llength [$::block getInsts]] - $cells_before}]
-  foreach name $released {
-    [$::block findNet $name] setDoNotTouch 1
-  }
-  puts "eco: [llength $released] kept nets released for slew repair, $cells cells added"
-  return $cells
 }
-set eco_edits [expr {$eco_edits + [repair_slew]}]
+set cells_before [llength [$block getInsts]]
+repair_design
+set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
+foreach name $released {
+  [$block findNet $name] setDoNotTouch 1
+}
+set eco_edits [expr {$eco_edits + $slew_cells}]
+puts "eco: [llength $released] kept nets released for slew repair, $slew_cells cells added"
 
 # Hold on the extracted wires
 # Repair stops at global routing at this level, and the routed, extracted top of run P14 missed hold at
@@ -243,13 +240,12 @@ set eco_edits [expr {$eco_edits + [repair_slew]}]
 load_constraints
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
-# Routing the new cells moves wires that the repairs timed: on run P19b hold at FF went from +7.1 ps
-# here to -7.9 ps on the routed ECO (the R output's skid registers), 15 ps more hold margin in one round
-# took 16,203 buffers in place of 888, and a request line's segment rerouted with 72 um of M2 saw 390 ps
-# of slew. The new cells are routed and extracted, and a second round of both repairs mends what remains.
+# Routing the hold buffers moves wires that the repair timed: on run P19b hold at FF went from +7.1 ps
+# here to -7.9 ps on the routed ECO (the R output's skid registers), and 15 ps more margin in one round
+# took 16,203 buffers in place of 888. The buffers are routed and extracted, and a second round mends
+# what remains.
 route_and_extract
 load_constraints
-set eco_edits [expr {$eco_edits + [repair_slew]}]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set eco_edits [expr {$eco_edits + $hold_cells}]
