@@ -298,7 +298,8 @@ beside its driver, one where the line meets the loads' strip if the driver stand
 every 90 um of wire along the line's path, each load on the last repeater before it, at most 90 um away.
 A rise of up to 60 um from the driver to the loads' strip counts as wire of the first segment. Loads in
 the west or east strip at the slices' height are reached along the driver's strip and then down or up
-the side strip, with a repeater at the corner, since no repeater can stand over a slice. The OR
+the side strip, with a repeater at the corner, since no repeater can stand over a slice. Each line
+segment is routed with a length limit of 1.2 times its span plus 5 um. The OR
 chains' gates are OR2x6. Repeaters, chain gates and their output nets are kept from repair, which had
 buffered the same wires with small buffers every 45 um (run P14); the short net from a driver to its
 line's first repeater is left to repair.
