@@ -284,3 +284,36 @@ stage did not produce the figure.
      - 0
      - 219,084 / 67% (slices included)
      - :doc:`p18_top_taller_strips`
+   * - P19
+     - top
+     - 025bb2b (ECO: see record)
+     - GDS, views (corner lines, rise counted in the first segment, slew repair in the ECO)
+     - -243
+     - -179
+     - +7.0
+     - 0
+     - 0
+     - 218,731 / 67% (slices included)
+     - :doc:`p19_top_line_lengths`
+   * - P19b
+     - top
+     - e570e0a
+     - GDS, views, sign-off of slack, electrical, levels and placement (P19 with length limits on the line nets)
+     - -217
+     - -166
+     - +7.0
+     - 0
+     - 0
+     - 219,130 / 67% (slices included)
+     - :doc:`p19_top_line_lengths`
+   * - P20
+     - top
+     - 0a23d40
+     - detailed route (P18's flow through the hook procedures: ``8_route.odb`` identical to P18's)
+     - -283
+     - -242
+     - --
+     - 0
+     - 0
+     - --
+     - :doc:`p19_top_line_lengths`

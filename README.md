@@ -7,23 +7,23 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P18)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P19b)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
 commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11), and again at 23aa829
-on the same GDS, whose digest its report now records. The top has had its fourth pass to GDS and
-hand-off views on those slice views (run P18), with strips 10 um taller than before: SLVT BUFx16f
-repeaters every 90 um, no router violations, zero yield-rule violations, 30.3% SLVT and no capacitance
-misses. Setup still misses by 245.2 ps at SS in the flow's final report and in flat timing (P15: 270.6
-ps), on crossings of the die in one cycle; the fast corner and hold pass in flat timing. Skew across the
-levels is 174.0 ps with 661.8 ps of insertion at SS. Its sign-off of the timing and level checks gives
-setup -224 ps at SS and -49 ps at TT, hold passing, slew over 0.32 ns at 10 pins (up to 0.527 ns) and
-`levels` passing its slice item; placement, grid, macros, corners, parasitics, sdc, constrained and
-exceptions pass, and clocks passes the clock slew at TT but misses port skew by 41.6 ps at 4 registers
-behind a gated tree. P18's whole sign-off has not been run; P15's whole run
-passed every other check, DRC and LVS included (`runs/p18_top_taller_strips.rst`,
-`runs/p15_top_third_pass.rst`). P18 is the top's best routed database and the hand-off views come from
-it. Open items stand in `signoff/pending`.
+on the same GDS, whose digest its report records. The slice rebuilds bit for bit from the current
+scripts. The top has had its fifth pass to GDS and hand-off views on those slice views (run P19b):
+repeater lines that turn into the side strips at a corner repeater, a length limit on the line nets in
+routing, and slew repair in the ECO, with no router violations, zero yield-rule violations and 28.2%
+SLVT. Setup still misses by 217.3 ps at SS in the flow's final report and in flat timing (P18: 245.2
+ps), on crossings of the die in one cycle. Insertion across the levels now passes (592.5 ps at SS),
+and skew across them is 142.0 ps at SS (P18: 174.0). Flat timing misses hold at FF by 16.9 ps at the
+link response inputs. The top's sign-off of the slack, electrical, level and placement checks on P19b
+gives setup -179 ps at SS (P18: -224), with TT, FF and hold passing, slew over 0.32 ns at 7 pins (up to
+0.371 ns; P18: 10 pins, up to 0.527 ns), and `levels`, `placement`, `corners` and `parasitics`
+passing. P19b's whole sign-off and its clock checks have not been run; P15's whole run passed every other check, DRC and LVS included (`runs/p19_top_line_lengths.rst`,
+`runs/p15_top_third_pass.rst`). P19b is the top's best routed database and the hand-off views come
+from it. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -40,7 +40,7 @@ RTL changes since freeze, each with its reason:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -245.2 ps (SS) and hold +7.7 ps (FF) in the flow's final report; flat timing setup -245.2 ps (SS) and +35.8 ps (FF), hold passes in both modes | P18 |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -217.3 ps (SS) in the flow's final report; flat timing setup -217.3 ps (SS) and +43.0 ps (FF), hold -1.1 ps (SS, 1 endpoint) and -16.9 ps (FF, 645 endpoints at the link response inputs) in both modes; sign-off: setup -179 ps (SS), +1.6 ps (TT), hold passes at every corner | P19b |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -48,16 +48,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 84,413 standard cells routed | P18 |
+| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 83,848 standard cells routed | P19b |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P18 |
-| SLVT share | 35% of cells or less | slice 18.9%; top 30.3% routed | P18 |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P14 views); top: sign-off DRC and LVS pass on P15, not yet run on P18 | P15 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P19b |
+| SLVT share | 35% of cells or less | slice 18.9%; top 28.2% routed | P19b |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P14 views); top: sign-off DRC and LVS pass on P15, not run on P18 or P19b | P15 |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 174.0 ps skew, 661.8 ps insertion at SS (misses; P15: 152.7 and 642.1); slice alone 15 ps, 275 ps | P18 |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 142.0 ps skew (misses; 114.6 ps at FF) and 592.5 ps insertion at SS (passes; P18: 174.0 and 661.8); slice alone 15 ps, 275 ps | P19b |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P18 |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P19b |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
