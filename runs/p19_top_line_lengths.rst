@@ -104,6 +104,11 @@ Results
      - 0 / 0
      - 0 / 0
 
+P19b's final report gives hold -41.6 ps at FF, at the R data outputs. The final stage reads its
+constraints before the extracted parasitics, so the register that the port budgets count from is chosen
+on unextracted wires; read after the stage's SPEF, the same database gives +7.0 ps, and sign-off +2.4
+ps. The final stage was left as it is, since the order also decides the slice's hand-off SDC.
+
 Global routing is a poor judge here: it reroutes from scratch after repair, and P19 read 60 ps worse
 there than P19b with the same clock tree, but only 27 ps worse after detailed routing.
 
