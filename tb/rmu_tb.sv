@@ -113,6 +113,27 @@ module rmu_tb;
     if (rst_n && axi_bvalid === 1'b1 && axi_bready) b_seen[axi_bid]++;
   end
 
+  // link request words seen by each clk edge, for register reads in mid-traffic
+  realtime count_times[$];
+  int count_values[$];
+  bit count_log = 1'b0;
+
+  always @(negedge clk) begin
+    if (count_log) begin
+      count_times.push_back($realtime);
+      count_values.push_back(u_sb.requests);
+    end
+  end
+
+  function automatic int requests_at(realtime moment);
+    int value;
+    value = 0;
+    foreach (count_times[index]) begin
+      if (count_times[index] <= moment) value = count_values[index];
+    end
+    return value;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == max_cycles && !done) begin
@@ -1326,6 +1347,81 @@ module rmu_tb;
     wait_idle(4000, "model case 4 drain");
   endtask
 
+  // IDs 4s + 1 to 4s + 3 each keep depth reads outstanding to slice s, taking turns at the port
+  int stream_issued[32];
+
+  task automatic slice_streams(int depth);
+    int turn;
+    int index;
+    int id;
+    turn = 0;
+    while (traffic_on) begin
+      @(posedge clk);
+      if (u_axi.read_queue.size() >= 2) continue;
+      for (int step = 0; step < 3 * slice_count; step++) begin
+        index = (turn + step) % (3 * slice_count);
+        id = 4 * (index % slice_count) + 1 + index / slice_count;
+        if (stream_issued[id] - r_seen[id] < depth) begin
+          read(5'(id), fresh_line(id / 4));
+          stream_issued[id]++;
+          turn = index + 1;
+          break;
+        end
+      end
+    end
+  endtask
+
+  // In every slice, a read of ID 4s arrives behind the lines of three streaming IDs, which a low
+  // RREADY holds, so its tag lies above theirs for as long as they stream. Its line is then as near
+  // its return as the next line of each streaming ID, and the slice's rotation among equals has to
+  // let it out while the others keep streaming. The backpressure test takes R in random cycles. With
+  // R taken in every cycle (test late_reads_full_rate), the grants can fall in step with the rotation,
+  // and the late read then waits for as long as the streams last, which that test reports as a miss.
+  task automatic late_reads_beside_streams(int rready_pct);
+    int depth;
+    int r_start[8];
+    int start;
+    int waiting;
+    u_link.latency_min = 30;
+    u_link.latency_max = 40;
+    u_axi.rready_hold = 1'b1;
+    for (int id = 0; id < id_count; id++) stream_issued[id] = r_seen[id];
+    traffic_on = 1'b1;
+    depth = 12;
+    fork
+      slice_streams(depth);
+    join_none
+    wait_requests(u_sb.requests + 3 * depth * slice_count, 3000, "streams up to their depth");
+    wait_cycles(20);
+
+    start = u_sb.requests;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      r_start[slice] = r_seen[4 * slice];
+      read(5'(4 * slice), fresh_line(slice));
+    end
+    wait_requests(start + slice_count, 300, "late reads");
+    u_axi.rready_hold = 1'b0;
+    u_axi.rready_pct = rready_pct;
+
+    start = cycle;
+    waiting = slice_count;
+    while (waiting > 0 && cycle - start < 2000) begin
+      @(posedge clk);
+      waiting = 0;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        if (r_seen[4 * slice] == r_start[slice]) waiting++;
+      end
+    end
+    $display("FIGURE late_read_cycles %0d", cycle - start);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      check(r_seen[4 * slice] > r_start[slice],
+            $sformatf("late read of slice %0d not answered in %0d cycles beside three streaming IDs", slice, cycle - start));
+    end
+    traffic_on = 1'b0;
+    u_axi.rready_pct = 100;
+    wait_idle(4000, "late reads beside streams");
+  endtask
+
   // 7. backpressure
   task automatic test_backpressure();
     int first_order[2];
@@ -1427,6 +1523,8 @@ module rmu_tb;
     u_axi.rready_pct = 100;
     u_axi.bready_pct = 100;
     u_link.random_status = 1'b0;
+
+    late_reads_beside_streams(30);
   endtask
 
   // 8. the block's own error answers
@@ -1788,6 +1886,8 @@ module rmu_tb;
     logic [31:0] value;
     logic [47:0] addr;
     int requests;
+    int earliest;
+    int latest;
     max_cycles = 20000;
     u_link.latency_min = 30;
     u_link.latency_max = 90;
@@ -1831,6 +1931,26 @@ module rmu_tb;
     wait_idle(2000, "counters");
     check_counters_idle("registers");
     u_reg.expect_read(REG_ERROR_COUNT, 1, '1);
+
+    // REQUEST_COUNT in mid-traffic. The clk side takes the value after the request has crossed in,
+    // and the acknowledge then crosses back through a two-stage synchronizer, so the value read is
+    // at least two cfg_clk cycles older than the edge that sees reg_ack.
+    count_log = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 31, 0, 1'b1);
+    join_none
+    wait_cycles(100);
+    for (int index = 0; index < 4; index++) begin
+      u_reg.read(REG_REQUEST_COUNT, value);
+      earliest = requests_at(u_reg.request_time);
+      latest = requests_at(u_reg.ack_time - 2 * cfg_period_ns * 1ns);
+      check(int'(value) >= earliest && int'(value) <= latest,
+            $sformatf("REQUEST_COUNT %0d read in mid-traffic, expected %0d to %0d", value, earliest, latest));
+    end
+    traffic_on = 1'b0;
+    count_log = 1'b0;
+    wait_idle(2000, "register reads in mid-traffic");
 
     // CONTROL.window 0 turns merging off
     u_reg.write(REG_CONTROL, 32'd0);
@@ -1929,6 +2049,7 @@ module rmu_tb;
       "min_resets": test_min_resets();
       "registers": test_registers();
       "model_cases": test_model_counterexamples();
+      "late_reads_full_rate": late_reads_beside_streams(100);
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -29,6 +29,8 @@ module rmu_tb_reg
   logic [31:0] read_data = '0;
   int started = 0;
   int ack_cycle = 0;
+  realtime request_time = 0;
+  realtime ack_time = 0;
 
   // reset seen at the previous edge
   bit clk_reset_before = 1'b1;
@@ -111,6 +113,7 @@ module rmu_tb_reg
         if (!pending_write && ^reg_rdata === 1'bx) error("reg_rdata unknown at reg_ack");
         acknowledged = 1'b1;
         ack_cycle = cycle;
+        ack_time = $realtime;
         busy = 1'b0;
         finished = 1'b1;
         reg_req <= 1'b0;
@@ -133,6 +136,7 @@ module rmu_tb_reg
         busy = 1'b1;
         reset_hit = !rst_n;
         started = cycle;
+        request_time = $realtime;
       end
 
       port_reset_before = 1'b0;
