@@ -116,7 +116,7 @@ $(eval $(call stage,2_power_grid,power_grid,$(PNR)/1_floorplan.odb,$(wildcard fl
 $(eval $(call stage,3_scan_swap,scan_swap,$(PNR)/2_power_grid.odb,))
 $(eval $(call stage,4_global_place,place_global,$(PNR)/3_scan_swap.odb,flow/scan_stitch.tcl flow/yield_rules.tcl flow/checks.tcl))
 $(eval $(call stage,5_place,place_detail,$(PNR)/4_global_place.odb,flow/yield_rules.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)_repeaters.tcl)))
-$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)_clock.tcl)))
+$(eval $(call stage,6_cts,cts,$(PNR)/5_place.odb,flow/yield_rules.tcl flow/checks.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)_clock.tcl flow/$(LEVEL)_clock_groups.tcl)))
 # the setting above is an input of global routing, so that a stage routed on under it is redone without it
 $(BUILD)/route_unmet.setting: FORCE
 	@mkdir -p $(dir $@)
@@ -126,7 +126,7 @@ $(BUILD)/route_unmet.setting: FORCE
 $(eval $(call stage,7_global_route,route_global,$(PNR)/6_cts.odb,flow/yield_rules.tcl flow/reports.tcl $(BUILD)/route_unmet.setting))
 $(STAMPS)/7_global_route: $(BUILD)/route_unmet.setting
 $(eval $(call stage,8_route,route_detail,$(PNR)/7_global_route.odb,flow/reports.tcl))
-$(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,flow/reports.tcl $(wildcard flow/$(LEVEL)_eco.tcl)))
+$(eval $(call stage,9_eco,eco,$(PNR)/8_route.odb,flow/reports.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_groups.tcl)))
 $(eval $(call stage,10_final,final,$(PNR)/9_eco.odb,flow/reports.tcl))
 
 # an abstract of the placed slice, for a look at the top before the slice is routed
