@@ -94,6 +94,92 @@ if {$clock_repeaters > 0} {
   route_and_extract
 }
 
+# Taps balanced again on the extracted wires
+# The clock stage balanced the taps against the slices' registers on placement estimates. On the routed,
+# extracted top of run P19b the north-west side came 26 ps after the slices' registers, and five other
+# taps 17 to 59 ps after them, each still behind delay buffers of its own. A late tap gives up the delay
+# buffers nearest it that bring its mean arrival nearest the slices'. Its registers then capture that
+# much earlier, so it gives up no more than their worst setup slack.
+# Scan inputs are left out of the slack, since scan shift runs at a tenth of the clock rate.
+source $flow_dir/rmu_clock_groups.tcl
+set clock_balance_tolerance 15.0
+lassign [tap_groups $slice_master] tap_sinks slice_pins
+set slice_mean [slice_arrival $slice_pins]
+set delays_removed 0
+dict for {tap pins} $tap_sinks {
+  set late [expr {[mean_arrival $pins] - $slice_mean}]
+  if {$late <= $clock_balance_tolerance} {
+    continue
+  }
+  set capture_slack 1e30
+  foreach pin $pins {
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name==D"] {
+      set slack [get_property $input slack_max]
+      if {[string is double -strict $slack]} {
+        set capture_slack [expr {min($capture_slack, $slack)}]
+      }
+    }
+  }
+  # the delay buffers ahead of the tap, nearest first, with the delay saved by taking out each and those
+  # below it
+  set tap_input [[$block findInst $tap] findITerm A]
+  set tap_arrival [get_property [get_pins $tap/A] arrival_max_rise]
+  set chain {}
+  set net [$tap_input getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set saved [expr {$tap_arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    lappend chain [list $buffer $saved]
+    set net [[$buffer findITerm A] getNet]
+  }
+  set taken 0
+  set best [expr {abs($late)}]
+  for {set k 1} {$k <= [llength $chain]} {incr k} {
+    set saved [lindex $chain [expr {$k - 1}] 1]
+    if {$saved >= $capture_slack} {
+      break
+    }
+    if {abs($late - $saved) < $best} {
+      set best [expr {abs($late - $saved)}]
+      set taken $k
+    }
+  }
+  if {$taken == 0} {
+    puts [format "eco: %s %.1f ps late, %d delay buffers, setup slack %.1f ps, left as it is" $tap $late [llength $chain] $capture_slack]
+    continue
+  }
+  set feed [[[lindex $chain [expr {$taken - 1}] 0] findITerm A] getNet]
+  set tap_inst [$tap_input getInst]
+  set kept [$tap_inst isDoNotTouch]
+  set kept_net [$feed isDoNotTouch]
+  $tap_inst setDoNotTouch 0
+  $feed setDoNotTouch 0
+  [$tap_input getNet] setDoNotTouch 0
+  $tap_input disconnect
+  foreach entry [lrange $chain 0 [expr {$taken - 1}]] {
+    set buffer [lindex $entry 0]
+    set out [[$buffer findITerm Y] getNet]
+    $buffer setDoNotTouch 0
+    $out setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  $tap_input connect $feed
+  $tap_inst setDoNotTouch $kept
+  $feed setDoNotTouch $kept_net
+  incr delays_removed $taken
+  puts [format "eco: %s %.1f ps late, %d of %d delay buffers taken out (%.1f ps), setup slack %.1f ps" \
+    $tap $late $taken [llength $chain] [lindex $chain [expr {$taken - 1}] 1] $capture_slack]
+}
+set eco_edits [expr {$eco_edits + $delays_removed}]
+if {$delays_removed > 0} {
+  route_and_extract
+}
+
 # Clock trunks off their layers
 # The router keeps trunk nets to the clock layers only as far as it can: on the routed top of run P18 it
 # left pieces of M2 10 to 46 um long on eight trunk nets in the north strip. Each trunk net with a wire
@@ -135,6 +221,72 @@ puts "eco: [llength $trunks] trunk nets, $trunks_rerouted of them routed anew on
 if {$trunks_rerouted > 0} {
   route_and_extract
 }
+
+# Line nets off the lower layers
+# On the routed top of run P19b, 6,270 of the 10,830 repeater line nets had more than 5 um of wire on M1
+# to M3, 54 um on average, and a 90 um segment took 100 to 135 ps at SS. A line net with more than
+# line_low_wire um on those layers loses its wires and is routed anew on M4 to M7, whose resistance is a
+# half to a third of theirs, where its driver's setup slack is below line_reroute_slack or a load's slew
+# passes slew_release. Taken up for every line net on a failing path (4,370 on P19b), the new routes
+# overflowed the strips by 91,000 tracks and left 313,000 short circuits.
+set line_layers M4-M7
+set low_layers {M1 M2 M3}
+set line_low_wire 5.0
+set line_reroute_slack -150.0
+set slew_release 300.0
+set lines_rerouted {}
+foreach net [$block getNets] {
+  if {![string match repeater_*_y [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+  set late [expr {[string is double -strict $slack] && $slack < $line_reroute_slack}]
+  set slow 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
+        set slow 1
+      }
+    }
+  }
+  if {!$late && !$slow} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  set shape [odb::dbShape]
+  set low 0
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] in $low_layers} {
+      incr low [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    }
+  }
+  if {$low > $line_low_wire * $dbu} {
+    lappend lines_rerouted $net
+  }
+}
+if {$lines_rerouted ne {}} {
+  # the driver is connected again, so that the session's global route takes the net up anew
+  hold_net_layers $line_layers [lmap net $lines_rerouted {$net getName}]
+  foreach net $lines_rerouted {
+    odb::dbWire_destroy [$net getWire]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set kept [$inst isDoNotTouch]
+    set kept_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $net
+    $inst setDoNotTouch $kept
+    $net setDoNotTouch $kept_net
+  }
+  route_and_extract
+}
+set eco_edits [expr {$eco_edits + [llength $lines_rerouted]}]
+puts "eco: [llength $lines_rerouted] line nets routed anew on $line_layers"
 
 # Threshold voltage by slack
 # Setup repair swaps cells to SLVT wherever a path misses, and at the top's first pass 49% of the cells
@@ -202,8 +354,11 @@ puts "eco: [dict size $vt_swapped] cells to LVT, $reverted taken back; setup WNS
 # Repair stops at global routing here, and on the routed top of run P18 ten pins broke the 320 ps slew
 # limit at SS: a scan flop that drove a line's head repeater and a gate 52 um away, a weak enable driver,
 # and kept line and chain nets of 150 um and more. Repair runs on the extracted wires, and each kept net
-# with a load over slew_release ps is released for it.
-set slew_release 300.0
+# with a load over slew_release ps is released for it. Repair keeps 5% of the limit in hand: sign-off
+# read 0.320 to 0.328 ns at five pins of P19b that the flow's own report read under 0.320. The hold
+# buffers stay out of it: on run P21c it put HB1xp67 cells on nets of about 70 um in the steering's corner,
+# which reached 330 to 368 ps once routed.
+set hold_buffers {HB*_ASAP7*}
 set released {}
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
@@ -222,7 +377,9 @@ foreach net [$block getNets] {
   }
 }
 set cells_before [llength [$block getInsts]]
-repair_design
+set_dont_use $hold_buffers
+repair_design -slew_margin 5
+unset_dont_use $hold_buffers
 set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
 foreach name $released {
   [$block findNet $name] setDoNotTouch 1
