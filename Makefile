@@ -264,6 +264,13 @@ scan-sim-fault:
 model-cases:
 	$(BENCH_RUN) model_cases
 
+# late reads of one ID beside three IDs that stream with R taken in every cycle, one in every slice, as a bench
+# run of its own: the design fails it, since a slice's R grants can fall in step with its rotation among
+# equally near candidates, and the late read then waits for as long as the others stream
+.PHONY: late-reads
+late-reads:
+	$(BENCH_RUN) late_reads_full_rate
+
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
 .PHONY: signoff
 signoff:

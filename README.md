@@ -95,11 +95,29 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
     make LEVEL=rmu_slice scan-sim      # shift simulation through every scan chain of a placed level
     make model                         # both Murphi models, outside CI
     make model-cases                   # the models' counterexamples on the design
+    make late-reads                    # late reads beside streaming IDs at full R rate: a listed miss
 
 The project's own checks (`xcheck`, `scan-sim`, the floorplan check, the yield-rule report) are each
 run once on a planted fault by a `-fault` target or a case under `tests/cases/`. The protocol models'
 counterexamples with atomics that return data run apart from the sign-off bench. Open items stand in
 `signoff/pending`.
+
+The bench has one listed miss. `make late-reads` sends a read of a fourth ID to every slice behind three
+IDs that keep twelve reads outstanding each, and then takes R in every cycle. On the current RTL four of
+the eight late reads are still waiting after 2,000 cycles, because a slice's R grants can fall in step
+with its rotation among equally near candidates, so the late read waits for as long as the others
+stream. With R taken in random cycles (the end of the `backpressure` run) every late read is answered
+within 448 cycles. The specification bounds no wait under contention, but a manager would expect one; the
+fix is an ageing rule in the slice's R choice, an RTL change with this run as its reason, which has not
+been made. The run stays outside the sign-off bench, whose list of twelve runs is full.
+
+Of the four mutants that survived the top's draw in the whole sign-off of P19b, two are caught by the
+sharper `registers` and `backpressure` runs (the register block's access strobe held while `reg_req` is
+high, and a bit of the R candidate rotation's pointer compare), each seen to fail on a copy of the RTL
+with the fault put in by hand. The third inverts line bit 2 at the ORT info macro's write port, a field
+that the slice never reads back (the ORT reads only the merge count and number bits), so no output can
+differ. The fourth drops tag 35 of one slice from the R candidates for two cycles after it has lost the
+grant twice, which delays its line by a few cycles under contention only, and no run catches it.
 
 `build/` holds every output and is not committed; it may be a link to a larger disk.
 Sign-off runs take the build folder by a path under the project's root (`-D build=build/NAME`), even
