@@ -234,59 +234,63 @@ set low_layers {M1 M2 M3}
 set line_low_wire 5.0
 set line_reroute_slack -150.0
 set slew_release 300.0
-set lines_rerouted {}
-foreach net [$block getNets] {
-  if {![string match repeater_*_y [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
-  set late [expr {[string is double -strict $slack] && $slack < $line_reroute_slack}]
-  set slow 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
-        set slow 1
+proc reroute_lines {} {
+  global block dbu line_layers low_layers line_low_wire line_reroute_slack slew_release
+  set lines_rerouted {}
+  foreach net [$block getNets] {
+    if {![string match repeater_*_y [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    set late [expr {[string is double -strict $slack] && $slack < $line_reroute_slack}]
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
+          set slow 1
+        }
       }
     }
-  }
-  if {!$late && !$slow} {
-    continue
-  }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin [$net getWire]
-  set shape [odb::dbShape]
-  set low 0
-  while {[$iterator next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in $low_layers} {
-      incr low [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    if {!$late && !$slow} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    set low 0
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in $low_layers} {
+        incr low [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      }
+    }
+    if {$low > $line_low_wire * $dbu} {
+      lappend lines_rerouted $net
     }
   }
-  if {$low > $line_low_wire * $dbu} {
-    lappend lines_rerouted $net
+  if {$lines_rerouted ne {}} {
+    # the driver is connected again, so that the session's global route takes the net up anew
+    hold_net_layers $line_layers [lmap net $lines_rerouted {$net getName}]
+    foreach net $lines_rerouted {
+      odb::dbWire_destroy [$net getWire]
+      set driver [$net getFirstOutput]
+      set inst [$driver getInst]
+      set kept [$inst isDoNotTouch]
+      set kept_net [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      $driver disconnect
+      $driver connect $net
+      $inst setDoNotTouch $kept
+      $net setDoNotTouch $kept_net
+    }
+    route_and_extract
   }
+  puts "eco: [llength $lines_rerouted] line nets routed anew on $line_layers"
+  return [llength $lines_rerouted]
 }
-if {$lines_rerouted ne {}} {
-  # the driver is connected again, so that the session's global route takes the net up anew
-  hold_net_layers $line_layers [lmap net $lines_rerouted {$net getName}]
-  foreach net $lines_rerouted {
-    odb::dbWire_destroy [$net getWire]
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    set kept [$inst isDoNotTouch]
-    set kept_net [$net isDoNotTouch]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $driver disconnect
-    $driver connect $net
-    $inst setDoNotTouch $kept
-    $net setDoNotTouch $kept_net
-  }
-  route_and_extract
-}
-set eco_edits [expr {$eco_edits + [llength $lines_rerouted]}]
-puts "eco: [llength $lines_rerouted] line nets routed anew on $line_layers"
+set eco_edits [expr {$eco_edits + [reroute_lines]}]
 
 # Threshold voltage by slack
 # Setup repair swaps cells to SLVT wherever a path misses, and at the top's first pass 49% of the cells
@@ -402,6 +406,10 @@ repair_timing -hold -hold_margin $hold_margin
 # took 16,203 buffers in place of 888. The buffers are routed and extracted, and a second round mends
 # what remains.
 route_and_extract
+# The hold buffers' routes move line nets that were not taken up above: on run P22 the router took one
+# segment of the request line into slice 7 round 13 um more of M2 and M6, and the path went from inside
+# -162.9 ps to -191.7 ps. The line nets are judged again on the routed buffers.
+set eco_edits [expr {$eco_edits + [reroute_lines]}]
 load_constraints
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
