@@ -8,9 +8,14 @@ floorplan must provide, and what the block gives in return.
 Status
 ------
 
-The block is not signed off. Both levels reach detailed placement at full size, and the hand-off views
-(GDS, LEF abstracts, Liberty, netlists, SPEF) are not yet built. The figures below come from placement
-and say so.
+The block is not signed off. Both levels are routed to GDS, and ``make LEVEL=rmu_slice handoff`` and
+``make LEVEL=rmu ROUTE_UNMET=1 handoff`` write each level's hand-off views under ``build/<level>/handoff``:
+GDS, LEF abstract, Liberty for the slow, typical and fast corners (each written in a session of its
+own), netlist, SPEF and SDC. The slice is signed off whole. The top still misses setup at the slow
+corner by up to about 185 ps on paths that cross the die in one cycle, and its other open items stand
+in ``signoff/pending`` and the README. Its views serve floorplanning and integration trials, not
+tape-out. The figures below are the specification's budgets and the layout's outline, which routing
+does not move.
 
 Outline and pins
 ----------------

@@ -299,7 +299,10 @@ every 90 um of wire along the line's path, each load on the last repeater before
 A rise of up to 60 um from the driver to the loads' strip counts as wire of the first segment. Loads in
 the west or east strip at the slices' height are reached along the driver's strip and then down or up
 the side strip, with a repeater at the corner, since no repeater can stand over a slice. Each line
-segment is routed with a length limit of 1.2 times its span plus 5 um. The OR
+segment is routed with a length limit of 1.2 times its span plus 5 um. In the ECO, a line net whose
+driver misses setup by more than 150 ps, or whose load sees more than 300 ps of slew, and that still
+carries more than 5 um of wire on M1 to M3 is routed anew on M4 to M7, once before the hold buffers and
+once after their routes (runs P21 and P22b). The OR
 chains' gates are OR2x6. Repeaters, chain gates and their output nets are kept from repair, which had
 buffered the same wires with small buffers every 45 um (run P14); the short net from a driver to its
 line's first repeater is left to repair.

@@ -317,3 +317,91 @@ stage did not produce the figure.
      - 0
      - --
      - :doc:`p19_top_line_lengths`
+   * - P21a
+     - top
+     - 57bdfaa + ECO trial
+     - ECO and final on P19b (taps balanced again on the extracted wires; not kept)
+     - -217
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - :doc:`p21_eco_long_nets`
+   * - P21b
+     - top
+     - 57bdfaa + ECO trial
+     - ECO detailed route (4,370 line nets routed anew on M4 to M7; stopped at 312,877 violations)
+     - --
+     - --
+     - --
+     - 91,432
+     - 312,877
+     - --
+     - :doc:`p21_eco_long_nets`
+   * - P21c
+     - top
+     - 57bdfaa + ECO trial
+     - ECO and final on P19b (300 line nets routed anew; slew repair free to use hold buffers: 12 slew misses; not kept)
+     - -162
+     - -166
+     - +7.0
+     - 0
+     - 0
+     - --
+     - :doc:`p21_eco_long_nets`
+   * - P21d
+     - top
+     - 57bdfaa + ECO trial
+     - ECO on P19b (selection widened to nets spanning 40 um: one more net; stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`p21_eco_long_nets`
+   * - P21e
+     - top
+     - ee89d8d
+     - ECO on P19b (the committed ECO; cut off by the machine's stop in its last stage)
+     - -163 (after the Vt swap)
+     - --
+     - +7.0
+     - --
+     - --
+     - --
+     - :doc:`p21_eco_long_nets`
+   * - P22
+     - slice
+     - ee89d8d
+     - GDS, views and whole sign-off, rebuilt from an empty folder (SIGNOFF PASS)
+     - +13.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - as P14
+     - :doc:`p22_clean_rebuild`
+   * - P22
+     - top
+     - ee89d8d
+     - GDS, views, sign-off of slack, electrical, placement, corners, power and grid (rebuilt from an empty folder: P19b through routing, P21e's ECO)
+     - -192
+     - -166
+     - +7.0
+     - 0
+     - 0
+     - 219,132 / 67% (slices included)
+     - :doc:`p22_clean_rebuild`
+   * - P22b
+     - top
+     - 1ddad92
+     - GDS, views, sign-off of the timing, electrical, level, placement and layout checks (P22 with the line nets judged again after the hold buffers)
+     - -162
+     - -166
+     - +7.0
+     - 0
+     - 0
+     - 219,132 / 67% (slices included)
+     - :doc:`p22_clean_rebuild`

@@ -48,6 +48,7 @@ rmu_slice,bench_cycles,4742
 rmu_slice,bench_functional_cfg_reset_ack_ns,77.4
 rmu_slice,bench_functional_clk_reset_ack_ns,77.4
 rmu_slice,bench_functional_first_credit_cycles,38
+rmu_slice,bench_late_read_cycles,319
 rmu_slice,bench_link_outstanding_peak,1005
 rmu_slice,bench_live_limit_reads_accepted,1026
 rmu_slice,bench_live_limit_writes_accepted,1026

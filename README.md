@@ -7,23 +7,28 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P19b)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P22b)](runs/rmu_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS and signed off whole: SIGNOFF PASS at
-commit 9cc438e (run P14, rebuilt from an empty folder; first at 206f85c, run P11), and again at 23aa829
-on the same GDS, whose digest its report records. The slice rebuilds bit for bit from the current
-scripts. The top has had its fifth pass to GDS and hand-off views on those slice views (run P19b):
-repeater lines that turn into the side strips at a corner repeater, a length limit on the line nets in
-routing, and slew repair in the ECO, with no router violations, zero yield-rule violations and 28.2%
-SLVT. Setup still misses by 217.3 ps at SS in the flow's final report and in flat timing (P18: 245.2
-ps), on crossings of the die in one cycle. Insertion across the levels now passes (592.5 ps at SS),
-and skew across them is 142.0 ps at SS (P18: 174.0). Flat timing misses hold at FF by 16.9 ps at the
-link response inputs. The top's sign-off of the slack, electrical, level and placement checks on P19b
-gives setup -179 ps at SS (P18: -224), with TT, FF and hold passing, slew over 0.32 ns at 7 pins (up to
-0.371 ns; P18: 10 pins, up to 0.527 ns), and `levels`, `placement`, `corners` and `parasitics`
-passing. P19b's whole sign-off and its clock checks have not been run; P15's whole run passed every other check, DRC and LVS included (`runs/p19_top_line_lengths.rst`,
-`runs/p15_top_third_pass.rst`). P19b is the top's best routed database and the hand-off views come
-from it. Open items stand in `signoff/pending`.
+commit ee89d8d on a rebuild of both levels from an empty build folder (run P22), as before at 9cc438e
+(run P14) and 206f85c (run P11). The rebuilt slice gives the final-report figures of P14, and the top's
+clock stage wrote the same database, byte for byte, as P19b's. The top has had its sixth pass to GDS
+and hand-off views on those slice views (run P22b, commit 1ddad92): P19b's placement, clock tree and
+routing, and an ECO that routes line nets with wire on M1 to M3 on the worst paths anew on M4 to M7,
+before and again after the hold buffers, balances the clock taps again on the extracted wires, and
+repairs slew with 5% of the limit in hand. It has no router violations, zero yield-rule violations and
+28.4% SLVT. Setup misses by 161.8 ps at SS in the flow's final report and by 161.6 ps in flat timing
+(P19b: 217.3 ps); the worst path is now the reset synchronizer's path to the distributor's status
+register, about 1,200 um across the die in one cycle, with the crossings of the die close behind.
+Insertion across the levels passes (593.0 ps at SS), and skew across them is 142.4 ps at SS. Flat timing
+misses hold at FF by 16.7 ps at the link response inputs. The top's sign-off of the timing, electrical,
+level, placement and layout checks on P22b gives setup -185.1 ps at SS on that reset path (2,188
+endpoints; P19b: -179 ps, 2,187), with TT, FF and hold passing, slew over 0.32 ns at one pin (0.331 ns;
+P19b: 7 pins, up to 0.371 ns), and `placement`, `grid`, `power`, `macros`, `parasitics`, `corners` and
+`crossings` passing (`runs/p22_clean_rebuild.rst`). P22b's whole sign-off has not been run (about five
+hours, two of them DRC). DRC, LVS and the function checks last ran whole on P19b's database, which P22b
+keeps through routing, and passed there before that run was cut off (`runs/p21_eco_long_nets.rst`).
+Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
 change needs a reason from a report, a review or a failing test, recorded with the change. The slice
@@ -40,7 +45,7 @@ RTL changes since freeze, each with its reason:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P11); top routed: setup -217.3 ps (SS) in the flow's final report; flat timing setup -217.3 ps (SS) and +43.0 ps (FF), hold -1.1 ps (SS, 1 endpoint) and -16.9 ps (FF, 645 endpoints at the link response inputs) in both modes; sign-off: setup -179 ps (SS), +1.6 ps (TT), hold passes at every corner | P19b |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.8 ps (SS), hold +6.7 ps (FF) (P22); top routed: setup -161.8 ps (SS) in the flow's final report; flat timing setup -161.6 ps (SS) and +118.3 ps (FF), hold -0.5 ps (SS, 1 endpoint) and -16.7 ps (FF, 656 endpoints at the link response inputs) in both modes; sign-off: setup -185.1 ps (SS), TT, FF and hold pass | P22b |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P9 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P9 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P9 |
@@ -48,16 +53,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P9 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P9 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P9 |
-| Cells | about 26,000 per slice, 16,000 top | 57,021 per slice (synthesis), top 44,397 (synthesis), 83,848 standard cells routed | P19b |
+| Cells | about 26,000 per slice, 16,000 top | 57,027 per slice (synthesis), top 44,397 (synthesis), 83,872 standard cells routed | P22b |
 | Slice start utilization | 52% | 50.4% at global placement (`make utilization`) | P9 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P19b |
-| SLVT share | 35% of cells or less | slice 18.9%; top 28.2% routed | P19b |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P14 views); top: sign-off DRC and LVS pass on P15, not run on P18 or P19b | P15 |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 99.8% and 99.8% (1,062 of 1,064 lines, 403 of 404 branches) | P11, bench |
-| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (26 of 30 in the whole run P11, before the last atomic sequences); top 27 of 30, 19 of 20 | P11, bench |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 142.0 ps skew (misses; 114.6 ps at FF) and 592.5 ps insertion at SS (passes; P18: 174.0 and 661.8); slice alone 15 ps, 275 ps | P19b |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P11 |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P19b |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P22b |
+| SLVT share | 35% of cells or less | slice 18.9%; top 28.4% routed | P22b |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P22); top: sign-off DRC and LVS pass on P19b (in its whole run, cut off later) and on P15, not run on P22b | P22, P19b |
+| Coverage | 90% of lines and branches | slice 100% and 100% (509 lines, 171 branches), top 99.8% and 99.8% (1,061 of 1,063 lines, 401 of 402 branches) | P22, CI at 310c659 |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (two more proved equivalent); top 27 of 30, 20 of 20 | P22, CI at 310c659 |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 142.4 ps skew (misses; 115.4 ps at FF) and 593.0 ps insertion at SS (passes; P19b: 142.0 and 592.5); slice alone 15 ps, 275 ps | P22b |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P22 |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P22b |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
@@ -111,13 +116,18 @@ within 448 cycles. The specification bounds no wait under contention, but a mana
 fix is an ageing rule in the slice's R choice, an RTL change with this run as its reason, which has not
 been made. The run stays outside the sign-off bench, whose list of twelve runs is full.
 
-Of the four mutants that survived the top's draw in the whole sign-off of P19b, two are caught by the
-sharper `registers` and `backpressure` runs (the register block's access strobe held while `reg_req` is
-high, and a bit of the R candidate rotation's pointer compare), each seen to fail on a copy of the RTL
-with the fault put in by hand. The third inverts line bit 2 at the ORT info macro's write port, a field
-that the slice never reads back (the ORT reads only the merge count and number bits), so no output can
-differ. The fourth drops tag 35 of one slice from the R candidates for two cycles after it has lost the
-grant twice, which delays its line by a few cycles under contention only, and no run catches it.
+Four mutants survived the top's draw in the whole sign-off of P19b, three of the draw of 30 and one
+of the 20 in control. The sharper `registers` run catches the one in control (the register block's
+access strobe held while `reg_req` is high): the top's draw in CI at commit 310c659 gives 27 of 30 and
+20 of 20. The other three still survive. The first inverts a bit of the pointer compare in slice 7's R
+candidate rotation; the end of the `backpressure` run catches that fault when it is put by hand into
+the RTL of every slice, but not in slice 7 alone, as the draw puts it, since it only reorders equally
+near candidates. The second inverts line bit 2 at the ORT info macro's write port, a field that the
+slice never reads back (the ORT reads only the merge count and number bits), so no output can differ.
+The third drops tag 35 of one slice from the R candidates for two cycles after it has lost the grant
+twice, which delays its line by a few cycles under contention only. The first and third need a bench
+that bounds the wait of each line under contention, which the specification does not give; they stand
+as listed weaknesses of the bench.
 
 `build/` holds every output and is not committed; it may be a link to a larger disk.
 Sign-off runs take the build folder by a path under the project's root (`-D build=build/NAME`), even
