@@ -124,7 +124,20 @@ of its own::
             u_distributor.status_received$_SDFF_PP0_/D; 2188 of 43981 endpoints miss, by 85.41 ns in all
     PASS  corners      11 of 11 items passed, 3957 s
     PASS  macros       7 of 7 items passed, 3959 s
+    PASS  ir           2 of 2 items passed, 5131 s
+    PASS  routing      6 of 6 items passed, 6646 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL rmu (not signed off): 9 passed; open: slack, electrical; ...
+
     PASS  crossings    8 of 8 items passed, 1368 s
+
+The second run reported ``crossings`` only: its ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+audits, which took about four hours on P18, had not reported after more than two hours and were
+stopped before landing.
+
+Static drop 1.41% on VDD (at ``clkbuf_2_1__f_clk``) and 1.30% on VSS against the top's 2.5%, with ideal
+supplies at the 37 M9 pin shapes; power 429 mW; 0 shorts, opens or rule violations in the routing
+check over 95,606 signal nets; ``levels`` reads the slice's whole run above as PASS.
 
 Sign-off's worst paths at SS: the reset path at -185.1 ps, slice 0's candidates into the return
 arbiter at -154.6 ps, the response broadcast into slice 0 at -137.3 ps. Against P19b's sign-off
@@ -141,10 +154,11 @@ register.
 Not run
 -------
 
+* The clock, SDC, constraint and exception audits on P22b (stopped, see above).
 * The top's whole sign-off on P22 or P22b (about five hours, two of them DRC): DRC, LVS, the bench,
   coverage, the mutant draw, gate-level simulation, equivalence and the RTL check did not run on these
-  databases. CI ran lock, design, bench, coverage and the top's mutant draw at commit 310c659 (27 of 30
-  and 20 of 20). DRC and LVS of the top last passed in the whole run on P19b, whose routing P22b keeps.
+  databases. CI ran lock, design, bench, coverage and the top's mutant draw at commits 310c659 and
+  1ddad92 (27 of 30 and 20 of 20 both times, 11 of 11 CI steps passing). DRC and LVS of the top last passed in the whole run on P19b, whose routing P22b keeps.
 * Scan shift simulation of the rebuilt levels, and the four-state reset check beyond CI's run.
 * The ECO on P22 was not tried with the second line pass alone moved later; P22b is the only variant.
 

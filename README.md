@@ -24,8 +24,10 @@ Insertion across the levels passes (593.0 ps at SS), and skew across them is 142
 misses hold at FF by 16.7 ps at the link response inputs. The top's sign-off of the timing, electrical,
 level, placement and layout checks on P22b gives setup -185.1 ps at SS on that reset path (2,188
 endpoints; P19b: -179 ps, 2,187), with TT, FF and hold passing, slew over 0.32 ns at one pin (0.331 ns;
-P19b: 7 pins, up to 0.371 ns), and `placement`, `grid`, `power`, `macros`, `parasitics`, `corners` and
-`crossings` passing (`runs/p22_clean_rebuild.rst`). P22b's whole sign-off has not been run (about five
+P19b: 7 pins, up to 0.371 ns), and `levels`, `placement`, `routing`, `grid`, `ir` (1.41% static
+drop on VDD), `power` (429 mW), `macros`, `parasitics`, `corners` and `crossings`
+passing (`runs/p22_clean_rebuild.rst`). The clock, SDC, constraint and exception audits, run beside it,
+had not ended after two hours and were stopped; they last ran on P18. P22b's whole sign-off has not been run (about five
 hours, two of them DRC). DRC, LVS and the function checks last ran whole on P19b's database, which P22b
 keeps through routing, and passed there before that run was cut off (`runs/p21_eco_long_nets.rst`).
 Open items stand in `signoff/pending`.
@@ -61,7 +63,7 @@ RTL changes since freeze, each with its reason:
 | Coverage | 90% of lines and branches | slice 100% and 100% (509 lines, 171 branches), top 99.8% and 99.8% (1,061 of 1,063 lines, 401 of 402 branches) | P22, CI at 310c659 |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 27 of 30, 19 of 20 (two more proved equivalent); top 27 of 30, 20 of 20 | P22, CI at 310c659 |
 | Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 142.4 ps skew (misses; 115.4 ps at FF) and 593.0 ps insertion at SS (passes; P19b: 142.0 and 592.5); slice alone 15 ps, 275 ps | P22b |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top in the sign-off record | P22 |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.38%; top 1.41% on VDD and 1.30% on VSS (sign-off, ideal supplies at the M9 pins) | P22, P22b |
 | Yield rules | zero violations on every routed database | slice: zero; top: zero | P22b |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
