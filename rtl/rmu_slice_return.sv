@@ -4,9 +4,10 @@
 // of the next return number of its ID and direction (0, 1, 2, or 3 for further). The nearness is
 // computed once at arrival and then moved by the advance broadcasts, so that no tag compares its
 // number against the 32 copies. Every cycle the R and B candidate registers are reloaded with the
-// nearest ready tag. The grant pins come late, so the choice leaves out the tag shown in the last
-// cycle, and the pin only decides at the end whether that tag may be shown again. The B of an atomic
-// with data is not kept here: it goes out on the atomic B pins when the response arrives.
+// nearest ready tag, and among equals with the first after the last granted one. The grant pins come
+// late, so the choice leaves out the tag shown in the last cycle, and the pin only decides at the end
+// whether that tag may be shown again. The B of an atomic with data is not kept here: it goes out on
+// the atomic B pins when the response arrives.
 module rmu_slice_return
   import rmu_pkg::*;
 (
@@ -344,8 +345,10 @@ module rmu_slice_return
     // in the next cycle, so showing it once more costs nothing, and it is never granted twice, even
     // as an atomic's R, whose number the arbiter does not check. The B on show is left out: shown
     // again after a grant it would only waste the next cycle, in which another B of this slice may
-    // be granted. An atomic's R is unordered and goes with the nearest.
-    assign b_exclude[tag] = b_on_show_here || b_shown[tag];
+    // be granted. Once a B has been granted ahead of the first in turn, the B on show stays in
+    // the choice too, so that the first is shown in every cycle until its grant. An atomic's R is
+    // unordered and goes with the nearest.
+    assign b_exclude[tag] = b_shown[tag] || (b_on_show_here && !b_hold);
     assign r_near0[tag] = r_ready[tag] && (tag_fetch[tag] || tag_near[tag] == 2'd0);
     assign r_near1[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd1;
     assign r_near2[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd2;
@@ -355,6 +358,7 @@ module rmu_slice_return
   end
 
   // candidate choice
+  logic                  b_hold;
   logic [TAG_WIDTH-1:0]  r_last;
   logic [TAG_WIDTH-1:0]  b_last_pick;
   logic [SLICE_TAGS-1:0] r_pick;
@@ -366,6 +370,8 @@ module rmu_slice_return
   logic                  r_found_near1;
   logic                  b_found_near0;
   logic                  b_found_near1;
+  logic                  r_shown_first;
+  logic                  b_shown_first;
 
   rmu_slice_select u_r_select (
     .near0       (r_near0),
@@ -373,10 +379,13 @@ module rmu_slice_return
     .near2       (r_near2),
     .exclude     (r_shown),
     .last        (r_last),
+    .shown       (r_shown),
+    .shown_tag   (r_shown_tag),
     .pick        (r_pick),
     .found       (r_found),
     .found_near0 (r_found_near0),
-    .found_near1 (r_found_near1)
+    .found_near1 (r_found_near1),
+    .shown_first (r_shown_first)
   );
 
   rmu_slice_select u_b_select (
@@ -385,10 +394,13 @@ module rmu_slice_return
     .near2       (b_near2),
     .exclude     (b_exclude),
     .last        (b_last_pick),
+    .shown       (b_shown),
+    .shown_tag   (b_shown_tag),
     .pick        (b_pick),
     .found       (b_found),
     .found_near0 (b_found_near0),
-    .found_near1 (b_found_near1)
+    .found_near1 (b_found_near1),
+    .shown_first (b_shown_first)
   );
 
   // fields of the picked tags
@@ -446,8 +458,9 @@ module rmu_slice_return
   end
 
   // The tag shown in the last cycle comes back when its grant pin is low and it is nearer than
-  // every tag of the choice, so that a candidate that lost is not held back for a cycle. On a tie
-  // the choice wins, which rotates among equals.
+  // every tag of the choice, or first in turn, so that a candidate that lost is not held back for
+  // a cycle. The turn moves only with a grant. A slice's grants can fall in step with a rotation
+  // that moves at every pick, and a tag could then lose for as long as the others stream.
   logic r_shown_near0;
   logic r_shown_near1;
   logic r_shown_near2;
@@ -473,8 +486,8 @@ module rmu_slice_return
                      || (b_shown_near1 && !b_found_near0 && !b_found_near1)
                      || (b_shown_near2 && !b_found);
 
-  assign r_again = r_shown_wins && !rcand_grant;
-  assign b_again = b_shown_wins && !bcand_grant;
+  assign r_again = (r_shown_wins || r_shown_first) && !rcand_grant;
+  assign b_again = (b_shown_wins || b_shown_first) && !bcand_grant;
 
   // candidate registers
   always_ff @(posedge clk) begin
@@ -483,6 +496,7 @@ module rmu_slice_return
       bcand_valid <= 1'b0;
       r_last <= '0;
       b_last_pick <= '0;
+      b_hold <= 1'b0;
       r_cand_high <= '0;
       b_cand_high <= '0;
       r_shown_high <= '0;
@@ -492,24 +506,29 @@ module rmu_slice_return
       rcand_valid <= r_found || r_again;
       bcand_valid <= b_found || b_again;
       if (r_again) begin
-        r_last <= r_shown_tag;
         r_cand_high <= r_shown_high;
       end
       else begin
-        if (r_found) begin
-          r_last <= r_pick_tag;
-        end
         r_cand_high <= r_pick_high;
       end
       if (b_again) begin
-        b_last_pick <= b_shown_tag;
         b_cand_high <= b_shown_high;
       end
       else begin
-        if (b_found) begin
-          b_last_pick <= b_pick_tag;
-        end
         b_cand_high <= b_pick_high;
+      end
+
+      // turn
+      // A grant of a tag that was not first in turn leaves the turn where it is, and the B choice
+      // then keeps the first on show in every cycle until it is granted.
+      if (rcand_grant && r_shown_first) begin
+        r_last <= r_shown_tag;
+      end
+      if (bcand_grant) begin
+        b_hold <= !b_shown_first;
+        if (b_shown_first) begin
+          b_last_pick <= b_shown_tag;
+        end
       end
       r_shown_high <= r_cand_high;
       b_shown_high <= b_cand_high;
