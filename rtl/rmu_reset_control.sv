@@ -35,12 +35,22 @@ module rmu_reset_control (
     .reset_n   (cfg_reset_n)
   );
 
+  // rst_n seen in cfg_clk
+  // The register port takes this as data in registers that rst_n does not reset, so it passes one
+  // more register and changes only at a cfg_clk edge. Straight from the synchronizer it would fall
+  // anywhere in the cycle and could split those registers.
+  logic core_reset_cfg_sync_n;
+
   rmu_reset_sync u_core_reset_cfg (
     .clk       (cfg_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_cfg_n)
+    .reset_n   (core_reset_cfg_sync_n)
   );
+
+  always_ff @(posedge cfg_clk) begin
+    core_reset_cfg_n <= core_reset_cfg_sync_n;
+  end
 
   // pipeline
   always_ff @(posedge clk) begin
