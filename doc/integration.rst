@@ -42,7 +42,10 @@ Clocks and resets
 ``clk`` runs at 1.0 GHz and ``cfg_clk`` at 100 MHz, with no phase relation. Both must run while either
 reset is low, and each reset must stay low for at least 40 ns. Both resets may be asserted
 asynchronously, in any cycle and from any state; the block synchronizes their release. During scan,
-``test_mode`` bypasses the synchronizers, so the tester controls the resets directly.
+``test_mode`` bypasses the synchronizers, so the tester controls the resets directly. With both resets
+high, either clock may stop cleanly: ``cfg_clk`` between register transfers, and ``clk`` while no
+request is outstanding and every link request credit has come back. A register transfer started while
+``clk`` is stopped completes once it runs again.
 
 Port timing
 -----------

@@ -97,10 +97,13 @@ A write's link word carries ``WDATA`` on the lanes whose ``WSTRB`` bit is set, z
 
 Partial writes can be merged into one link word. A write is mergeable when it is not atomic, it is
 modifiable (``AWCACHE[1]`` = 1), at least one strobe is clear, and the combine window (register
-``CONTROL``) is not zero. A mergeable write opens an entry for its line. A later mergeable write joins
-the entry when it has the same ID and line and its write number is exactly one more than the last write
-in the entry. Its set bytes replace the entry's, and the mask is the union of the strobes. The entry is
-sent on the link when one of these happens first:
+``CONTROL``) is not zero. A write reads the window when it reaches its slice's combine buffer, not at
+acceptance, and with 0 there it does not merge. Every AW handshake of an ID takes the ID's next write
+number, unsupported writes and atomics included. A mergeable write opens an entry for its line. A later
+mergeable write joins the entry when it has the same ID and line and its write number is exactly one
+more than the last write in the entry, so an unsupported write between two partial writes keeps them
+apart. Its set bytes replace the entry's, and the mask is the union of the strobes. The entry is sent
+on the link when one of these happens first:
 
 - ``CONTROL.window`` cycles have passed since the entry opened;
 - every mask bit is set;
@@ -108,6 +111,10 @@ sent on the link when one of these happens first:
 - a new mergeable write to another line needs the entry, because all entries are open (the oldest is sent);
 - a write-channel request to the same line arrives that does not join it (another ID, a number that is
   not the next one, a non-mergeable write or an atomic). The entry is sent first.
+
+Without contention, a write accepted at most ``CONTROL.window`` cycles after the entry's first write
+joins it, and an entry that runs out of window reaches the link ``window`` + 9 cycles after its first
+write's acceptance. Contention in the slice can delay both.
 
 Each merged write still gets its own B, in its own order, with the status of the one link response.
 
@@ -128,10 +135,12 @@ Order
 
 R beats of one ID leave in the order of their AR handshakes, and B responses of one ID in the order of
 their AW handshakes, merged writes included. Between IDs, and between the read and write channels of one
-ID, the order is free. Every write-channel request to one line (write or atomic) reaches the link in the
-order of the AW handshakes, or merged into one word. The order in which reads and writes of one line
-reach the link is free: as AXI requires, a manager that needs a read to see a write waits for the write's
-B.
+ID, the order is free. Write-channel requests (writes and atomics) of one ID to one line reach the link
+in the order of their AW handshakes, or merged into one word. Those of different IDs to one line do too,
+except that a request waiting beside the AXI input (fenced, or behind a fenced request of its ID) can be
+passed. A manager that needs that order waits for the first write's B, as AXI requires. The order in
+which reads and writes of one line reach the link is free, and a manager that needs a read to see a
+write waits for the write's B.
 
 Fences
 ~~~~~~
@@ -156,15 +165,22 @@ channel are accepted, and the channel's ready stays low until one of the live re
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts one request per cycle across AR and AW; when both wait they take turns. It sends one
-link request word per cycle while it holds link credits, and returns one R beat and one B per cycle.
-With link credits and ready handshakes that never stall, this rate holds with 1,024 tags outstanding.
+With requests spread over the slices, the block accepts one request per cycle across AR and AW (when
+both wait they take turns) and sends one link request word per cycle while it holds link credits. It
+returns one R beat and one B per cycle. With link credits and ready handshakes that never stall, this
+rate holds with 1,024 tags outstanding.
+
+One slice reads one line every four cycles through its single-port reorder buffer and sends one link
+request word every two cycles. A request for a slice that cannot take it holds its channel (ready low),
+so a stream to one slice runs at about 0.25 reads, 0.5 full-line writes or 0.33 partial writes to new
+lines per cycle. Partial writes of one ID that merge on one line run faster, at about 0.75 per cycle.
 
 Without contention, a read or a full-line write reaches ``lreq_valid`` at most 8 cycles after its AR or
 AW and W handshake, and a read response reaches ``axi_rvalid`` at most 10 cycles after its ``lrsp_valid``.
-A tag is free again once its line has left the block, so with every tag of a slice taken, a read waiting
-for that slice leaves on the link with the freed tag at most 3 cycles after the ``axi_rvalid`` of the
-line that freed it.
+A read's tag is free once its line has left its slice's reorder buffer, which can be before its R shows
+at the port, and a write's tag is free at the grant of its last B. Link tags stay unique among requests
+whose response has not arrived. With every tag of a slice taken, a read waiting for that slice leaves on
+the link with the freed tag at most 3 cycles after the ``axi_rvalid`` of the line that freed it.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -284,30 +300,50 @@ Address    Name                Access  Contents
 Other addresses read 0. Writes to read-only or unmapped addresses are acknowledged and have no effect.
 Unused bits read 0. A new ``CONTROL.window`` applies to entries that open after the write.
 
+``LINK_STATUS`` counts the credits received on ``lreq_credit`` less the request words granted inside the
+block, and the words received on ``lrsp_valid`` that have not yet been passed on to their slice. A word
+is granted some cycles before its ``lreq_valid``, and both fields pass through registers, so a read
+shows up to 6 credits, and some words, fewer than counts taken at the ports.
+
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer in their own clock domain.
-Both clocks must run while either reset is low.
+Both clocks must run while either reset is low. Either clock may stop while both resets are high:
+``cfg_clk`` between register transfers, and ``clk`` while no request is outstanding and every link
+request credit has come back. A register transfer started while ``clk`` is stopped completes once
+``clk`` runs again.
 
 ==============  ===========  =================================================================================
 Reset           Minimum low  What it does
 ==============  ===========  =================================================================================
 ``rst_n``       40 ns        Resets every ``clk``-domain register: tags, tables, credits, counters and the
-                             registers. The ``clk`` domain's ports accept nothing from the first ``clk`` edge
-                             at which ``rst_n`` is low until 8 cycles after it rises: ``axi_awready``,
-                             ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``lreq_valid``
-                             and ``lrsp_credit`` are 0, and ``lrsp_valid`` and ``lreq_credit`` are ignored. A
-                             register transfer that is in progress is held: ``reg_ack`` stays low while the
-                             ``clk`` side is in reset, and the transfer is carried out once it has left reset,
-                             so a read returns the value after reset and a write lands after reset.
+                             registers. A register transfer that is in progress is held and carried out once
+                             the ``clk`` side has left reset, so a read returns the value after reset and a
+                             write lands after reset.
 ``cfg_rst_n``   40 ns        Resets the register port and its crossing into ``clk``. A transfer in progress
                              is abandoned without ``reg_ack``; its write takes effect once or not at all. The
                              ``clk`` domain and the registers' contents are not touched.
 ==============  ===========  =================================================================================
 
-The 8-cycle tail after ``rst_n`` rises holds in functional operation. With ``test_mode`` high the
-synchronizers are bypassed and the ports open about two cycles after release.
+After release, edges are counted from the one that samples the reset high (edge 0).
+
+==========================================  =====================================================================
+Port                                        In and after reset
+==========================================  =====================================================================
+``axi_awready``, ``axi_wready``,            Still show their state from before at the first ``clk`` edge at which
+``axi_arready``, ``axi_bvalid``,            ``rst_n`` is low, and a transfer at that edge is dropped by both
+``axi_rvalid``, ``lreq_valid``,             sides. 0 from the next edge. After release the ready outputs are
+``lrsp_credit``                             first high at edge 9, or at edge 7 with ``test_mode`` high
+``lrsp_valid``, ``lreq_credit``             Ignored from the first ``clk`` edge at which ``rst_n`` is low.
+                                            Read again from edge 8 after release, or from edge 6 with
+                                            ``test_mode`` high
+``reg_ack``                                 For a transfer acknowledged before the reset, can still be high at
+                                            the first and second ``cfg_clk`` edges at which ``rst_n`` is low, and
+                                            at the first at which ``cfg_rst_n`` is low. A write acknowledged so
+                                            has landed, and ``rst_n`` then undoes it. Low from then on while
+                                            the reset is low
+==========================================  =====================================================================
 
 The 40 ns cover four ``cfg_clk`` cycles, enough for the two-stage synchronizers on both sides of the
 register crossing and for the ``clk`` domain's reset pipeline. Either reset may be asserted alone or with
@@ -328,8 +364,10 @@ Where requests meet
 =======================================================  ================================================================
 Case                                                     Outcome
 =======================================================  ================================================================
-Two writes to one line, any IDs                          Reach the link in AW order, or merged into one word when they
-                                                         qualify; bytes written by both hold the later write's data
+Two writes to one line                                   Reach the link in AW order, or merged into one word when they
+                                                         qualify, and bytes written by both hold the later write's
+                                                         data. A write of another ID can pass one that waits beside
+                                                         the input (fenced, or behind a fenced request of its ID)
 Partial write of one ID while an entry of another ID     The entry is sent first; the new write opens its own entry
 is open on the line
 Read of a line with an open entry or a write in flight   Order on the link is free (AXI leaves it to the manager)
