@@ -95,7 +95,8 @@ was rerun on the registered grants and covers that change.
      - Two slices each hold a candidate one ahead, while the next numbers sit behind them in the other
        slice; nothing is granted and both IDs hang.
      - serious
-     - Candidates are reloaded every cycle, nearest number first and rotating among equals.
+     - Candidates are reloaded every cycle, nearest number first, and among equals the first after the
+       last granted tag.
      - Return-pipeline model (two slices, two IDs); ``workload``
    * - S3
      - AtomicCompare on the upper half of its window needs a WRAP burst and cannot be told apart on the

@@ -92,13 +92,19 @@ Rules on this interface:
   A B candidate that was just granted may show again in the next cycle with its old number; its number
   no longer matches, so it is not granted twice.
 - A slice reloads its R and B candidate registers every cycle from its ready lines whose number is at most
-  two ahead of its local copy of the next-return number: distance 0 first, then 1, then 2, rotating among
-  equals. The choice leaves out the tag shown in the last cycle, so that the grant pin is not in front of
-  it; a last pick brings that tag back only if its grant is low and it is strictly nearer than the choice.
-  An ungranted candidate is therefore replaced whenever another is as near, so two slices cannot block each
-  other with candidates that are not next. A granted R may show once more in the next cycle, and the
-  arbiter's rule against two R grants running to one slice is what keeps it from being granted twice,
-  which matters for an atomic's unordered R.
+  two ahead of its local copy of the next-return number: distance 0 first, then 1, then 2, and among
+  equals the first in tag order after the last granted tag. The turn moves only with a grant, so every
+  ready line of the nearest distance is shown within as many grants of its slice as there are tags ahead
+  of it. The choice leaves out the tag shown in the last cycle, so that the grant pin is not in front of
+  it; a last pick brings that tag back if its grant is low and it is strictly nearer than the choice or
+  first in turn. A nearer line always takes over, so two slices cannot block each other with candidates
+  that are not next. A granted R may show once more in the next cycle, and the arbiter's rule against two
+  R grants running to one slice is what keeps it from being granted twice, which matters for an atomic's
+  unordered R.
+- The B choice also leaves out the B on show, whose grant is not yet known, so that another B of the
+  slice can be granted in the next cycle. The first in turn then shows only every other cycle, and the
+  slice's grants could fall in step with it. Once a B that is not first in turn is granted, the turn
+  stays and the B on show stays in the choice, so the first shows in every cycle until it is granted.
 - Each tag keeps its number and a two-bit distance (0, 1, 2 or further) from the local copy, computed once
   when its response arrives and moved by the advance broadcasts of its ID and direction; a further tag
   becomes distance 2 when its number equals the copy plus 3. A merged write's B grant adds one to its
