@@ -272,16 +272,27 @@ late-reads:
 	$(BENCH_RUN) late_reads_full_rate
 
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
+# Every step runs even where an earlier one failed, and the recipe fails if any did. The sign-off
+# command exits 0 on SIGNOFF OPEN too, so its verdict line decides.
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=$(SLICE) handoff
-	signoff run signoff/$(SLICE).toml
-	$(MAKE) LEVEL=$(TOP) handoff
-	signoff run signoff/$(TOP).toml
-	$(MAKE) xcheck xcheck-fault
-	$(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault
-	$(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault
-	$(MAKE) model model-faults model-cases
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	step() { name=$$1; shift; echo "=== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	verdict() { signoff run signoff/$$1.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)/$$1 2>&1 | tee $(SIGNOFF_OUT)/$$1.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$1.log; }; \
+	step "$(SLICE) hand-off" $(MAKE) LEVEL=$(SLICE) handoff; \
+	step "$(SLICE) sign-off" verdict $(SLICE); \
+	step "$(TOP) hand-off" $(MAKE) LEVEL=$(TOP) SLICE_REMAKE=0 handoff; \
+	step "$(TOP) sign-off" verdict $(TOP); \
+	step "targets" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets; \
+	step "targets on bad inputs" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets-fault; \
+	step "four-state reset check" $(MAKE) xcheck xcheck-fault; \
+	step "$(SLICE) scan shift" $(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault; \
+	step "$(TOP) scan shift" $(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault; \
+	step "models" $(MAKE) model model-faults model-cases; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off and every own check passed"
 
 model-faults:
 	$(MAKE) -C model model-faults
