@@ -1347,22 +1347,28 @@ module rmu_tb;
     wait_idle(4000, "model case 4 drain");
   endtask
 
-  // IDs 4s + 1 to 4s + 3 each keep depth reads outstanding to slice s, taking turns at the port
+  // IDs 4s + 1 to 4s + 3 each keep depth reads, or full-line writes, outstanding to slice s, taking
+  // turns at the port
   int stream_issued[32];
 
-  task automatic slice_streams(int depth);
+  function automatic int answers_seen(bit writes, int id);
+    return writes ? b_seen[id] : r_seen[id];
+  endfunction
+
+  task automatic slice_streams(int depth, bit writes);
     int turn;
     int index;
     int id;
     turn = 0;
     while (traffic_on) begin
       @(posedge clk);
-      if (u_axi.read_queue.size() >= 2) continue;
+      if ((writes ? u_axi.write_queue.size() : u_axi.read_queue.size()) >= 2) continue;
       for (int step = 0; step < 3 * slice_count; step++) begin
         index = (turn + step) % (3 * slice_count);
         id = 4 * (index % slice_count) + 1 + index / slice_count;
-        if (stream_issued[id] - r_seen[id] < depth) begin
-          read(5'(id), fresh_line(id / 4));
+        if (stream_issued[id] - answers_seen(writes, id) < depth) begin
+          if (writes) write(5'(id), fresh_line(id / 4));
+          else read(5'(id), fresh_line(id / 4));
           stream_issued[id]++;
           turn = index + 1;
           break;
@@ -1371,55 +1377,87 @@ module rmu_tb;
     end
   endtask
 
-  // In every slice, a read of ID 4s arrives behind the lines of three streaming IDs, which a low
-  // RREADY holds, so its tag lies above theirs for as long as they stream. Its line is then as near
-  // its return as the next line of each streaming ID, and the slice's rotation among equals has to
-  // let it out while the others keep streaming. The backpressure test takes R in random cycles. With
-  // R taken in every cycle (test late_reads_full_rate), the grants can fall in step with the rotation,
-  // and the late read then waits for as long as the streams last, which that test reports as a miss.
-  task automatic late_reads_beside_streams(int rready_pct);
+  // In every slice, a read or full-line write of ID 4s arrives behind the lines of three streaming
+  // IDs, which a low RREADY or BREADY holds, so its tag lies above theirs for as long as they stream.
+  // Its answer is then as near its return as the next answer of each streaming ID, and the slice has
+  // to let it out among equals while the others keep streaming. A manager that takes answers in every
+  // cycle gives each slice its grants at a fixed period, so the case runs at that rate as well as with
+  // answers taken in random cycles.
+  task automatic late_requests_beside_streams(bit writes, int ready_pct, int rounds);
+    string kind;
+    string figure;
     int depth;
-    int r_start[8];
+    int bound;
+    int answers_start[8];
     int start;
     int waiting;
+    int worst;
+    kind = writes ? "write" : "read";
+    figure = $sformatf("late_%s_cycles", kind);
+    if (ready_pct < 100) figure = $sformatf("%s_ready_%0d", figure, ready_pct);
     u_link.latency_min = 30;
     u_link.latency_max = 40;
-    u_axi.rready_hold = 1'b1;
-    for (int id = 0; id < id_count; id++) stream_issued[id] = r_seen[id];
-    traffic_on = 1'b1;
     depth = 12;
-    fork
-      slice_streams(depth);
-    join_none
-    wait_requests(u_sb.requests + 3 * depth * slice_count, 3000, "streams up to their depth");
-    wait_cycles(20);
 
-    start = u_sb.requests;
-    for (int slice = 0; slice < slice_count; slice++) begin
-      r_start[slice] = r_seen[4 * slice];
-      read(5'(4 * slice), fresh_line(slice));
-    end
-    wait_requests(start + slice_count, 300, "late reads");
-    u_axi.rready_hold = 1'b0;
-    u_axi.rready_pct = rready_pct;
+    // The late answer takes at most the link's 40 cycles and the 10-cycle response path, then about
+    // four grants of its slice at one in eight handshakes of the shared output, and twice that leaves
+    // a fair design its margin while a starved request waits for as long as the streams run.
+    bound = 2 * (u_link.latency_max + RESPONSE_LATENCY_MAX + 4 * slice_count * 100 / ready_pct);
 
-    start = cycle;
-    waiting = slice_count;
-    while (waiting > 0 && cycle - start < 2000) begin
-      @(posedge clk);
-      waiting = 0;
+    worst = 0;
+    for (int round = 0; round < rounds; round++) begin
+      if (writes) u_axi.bready_hold = 1'b1;
+      else u_axi.rready_hold = 1'b1;
+      for (int id = 0; id < id_count; id++) stream_issued[id] = answers_seen(writes, id);
+      traffic_on = 1'b1;
+      fork
+        slice_streams(depth, writes);
+      join_none
+      wait_requests(u_sb.requests + 3 * depth * slice_count, 3000, $sformatf("%s streams up to their depth", kind));
+
+      // The hold ends a few cycles later in each round, so that the rounds meet the slices' grants
+      // at different phases.
+      wait_cycles(20 + 3 * round);
+
+      // one late request in every slice
+      start = u_sb.requests;
       for (int slice = 0; slice < slice_count; slice++) begin
-        if (r_seen[4 * slice] == r_start[slice]) waiting++;
+        answers_start[slice] = answers_seen(writes, 4 * slice);
+        if (writes) write(5'(4 * slice), fresh_line(slice));
+        else read(5'(4 * slice), fresh_line(slice));
       end
+      wait_requests(start + slice_count, 300, $sformatf("late %ss", kind));
+      if (writes) begin
+        u_axi.bready_hold = 1'b0;
+        u_axi.bready_pct = ready_pct;
+      end else begin
+        u_axi.rready_hold = 1'b0;
+        u_axi.rready_pct = ready_pct;
+      end
+
+      // answers while the streams run
+      start = cycle;
+      waiting = slice_count;
+      while (waiting > 0 && cycle - start < bound) begin
+        @(posedge clk);
+        waiting = 0;
+        for (int slice = 0; slice < slice_count; slice++) begin
+          if (answers_seen(writes, 4 * slice) == answers_start[slice]) waiting++;
+        end
+      end
+      if (cycle - start > worst) worst = cycle - start;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        check(answers_seen(writes, 4 * slice) > answers_start[slice],
+              $sformatf("late %s of slice %0d in round %0d not answered in %0d cycles beside three streaming IDs",
+                        kind, slice, round, cycle - start));
+      end
+
+      traffic_on = 1'b0;
+      u_axi.rready_pct = 100;
+      u_axi.bready_pct = 100;
+      wait_idle(4000, $sformatf("late %ss beside streams", kind));
     end
-    $display("FIGURE late_read_cycles %0d", cycle - start);
-    for (int slice = 0; slice < slice_count; slice++) begin
-      check(r_seen[4 * slice] > r_start[slice],
-            $sformatf("late read of slice %0d not answered in %0d cycles beside three streaming IDs", slice, cycle - start));
-    end
-    traffic_on = 1'b0;
-    u_axi.rready_pct = 100;
-    wait_idle(4000, "late reads beside streams");
+    $display("FIGURE %s %0d", figure, worst);
   endtask
 
   // 7. backpressure
@@ -1524,7 +1562,7 @@ module rmu_tb;
     u_axi.bready_pct = 100;
     u_link.random_status = 1'b0;
 
-    late_reads_beside_streams(30);
+    late_requests_beside_streams(1'b0, 30, 1);
   endtask
 
   // 8. the block's own error answers
@@ -2049,7 +2087,8 @@ module rmu_tb;
       "min_resets": test_min_resets();
       "registers": test_registers();
       "model_cases": test_model_counterexamples();
-      "late_reads_full_rate": late_reads_beside_streams(100);
+      "late_reads_full_rate": late_requests_beside_streams(1'b0, 100, 4);
+      "late_writes_full_rate": late_requests_beside_streams(1'b1, 100, 4);
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
