@@ -1562,7 +1562,10 @@ module rmu_tb;
     u_axi.bready_pct = 100;
     u_link.random_status = 1'b0;
 
+    // late requests beside streams, answers taken in random cycles and then in every cycle
     late_requests_beside_streams(1'b0, 30, 1);
+    late_requests_beside_streams(1'b0, 100, 4);
+    late_requests_beside_streams(1'b1, 100, 4);
   endtask
 
   // 8. the block's own error answers
