@@ -264,12 +264,14 @@ scan-sim-fault:
 model-cases:
 	$(BENCH_RUN) model_cases
 
-# late reads of one ID beside three IDs that stream with R taken in every cycle, one in every slice, as a bench
-# run of its own: the design fails it, since a slice's R grants can fall in step with its rotation among
-# equally near candidates, and the late read then waits for as long as the others stream
-.PHONY: late-reads
+# a late read in every slice beside three streaming IDs, R taken in every cycle
+.PHONY: late-reads late-writes
 late-reads:
 	$(BENCH_RUN) late_reads_full_rate
+
+# a late full-line write in every slice beside three streaming IDs, B taken in every cycle
+late-writes:
+	$(BENCH_RUN) late_writes_full_rate
 
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
 # Every step runs even where an earlier one failed, and the recipe fails if any did. The sign-off
