@@ -1399,10 +1399,11 @@ module rmu_tb;
     u_link.latency_max = 40;
     depth = 12;
 
-    // The late answer takes at most the link's 40 cycles and the 10-cycle response path, then about
-    // four grants of its slice at one in eight handshakes of the shared output, and twice that leaves
-    // a fair design its margin while a starved request waits for as long as the streams run.
-    bound = 2 * (u_link.latency_max + RESPONSE_LATENCY_MAX + 4 * slice_count * 100 / ready_pct);
+    // The late answer may wait for the link's 40 cycles, the 10-cycle response path and the 36 requests
+    // ahead of it in its slice, at one grant in eight handshakes scaled by the ready percentage. A
+    // quarter more covers the spread of random ready cycles (about five standard deviations at 30%) and
+    // the phase of the slice's turn, while a starved request waits for as long as the streams run.
+    bound = 5 * (u_link.latency_max + RESPONSE_LATENCY_MAX + 3 * depth * slice_count * 100 / ready_pct) / 4;
 
     worst = 0;
     for (int round = 0; round < rounds; round++) begin
