@@ -33,6 +33,9 @@ EQUIVALENCE = tools/eqcheck/run.sh
 # four-state check of the control outputs after reset
 XCHECK = tools/xcheck.sh
 
+# registers that take an asynchronously asserted reset as data
+RESET_PATHS = tools/reset_paths.sh
+
 # shift simulation through the scan chains of a placed level
 SCAN_SIM = SCAN_THREADS=$(THREADS) SCAN_BUILD_ROOT=$(BUILD_ROOT) tools/scan_sim.sh
 
