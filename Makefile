@@ -244,6 +244,24 @@ xcheck-fault:
 	@grep -q "XCHECK FAIL" build/xcheck/xcheck.log || { echo "xcheck failed, but not on the planted fault"; exit 1; }
 	@echo "xcheck-fault: the planted fault was found"
 
+# registers that take an asynchronously asserted reset as data, and the same with one planted in the link
+# request unit, which must add exactly that register to the failures of the RTL and take none away
+RESET_PATHS_FAULT = tests/cases/reset_paths_link_word.patch
+RESET_PATHS_PLANTED = FAIL u_link_request.lreq_data[639:0] port_reset_n
+.PHONY: reset-paths reset-paths-fault
+reset-paths:
+	$(RESET_PATHS)
+reset-paths-fault:
+	@$(RESET_PATHS) > /dev/null; test $$? -le 1 || { echo "reset-paths does not run on the RTL"; exit 1; }
+	@$(RESET_PATHS) $(RESET_PATHS_FAULT) > /dev/null; test $$? -eq 1 || { echo "reset-paths did not fail on a planted fault"; exit 1; }
+	@cd build && sed -n '/^FAIL /p' reset_paths/reset_paths.log | sort > reset_paths_fault/rtl_failures.txt
+	@cd build && sed -n '/^FAIL /p' reset_paths_fault/reset_paths.log | sort > reset_paths_fault/failures.txt
+	@cd build/reset_paths_fault && comm -13 rtl_failures.txt failures.txt > added.txt && comm -23 rtl_failures.txt failures.txt > lost.txt
+	@cat build/reset_paths_fault/added.txt
+	@test ! -s build/reset_paths_fault/lost.txt && test "$$(cat build/reset_paths_fault/added.txt)" = "$(RESET_PATHS_PLANTED)" \
+	  || { echo "reset-paths failed, but not on exactly the planted register"; exit 1; }
+	@echo "reset-paths-fault: the planted fault was found"
+
 # shift simulation through every scan chain of the placed level; and the same with one SI pin moved to
 # another chain's net, which must fail on the broken chain alone
 SCAN_FAULT = $(if $(filter $(TOP),$(LEVEL)),33 34,1 2)
