@@ -1761,7 +1761,7 @@ module rmu_tb;
     end
     u_reg.wait_done();
     acked = u_reg.acknowledged;
-    held = u_reg.reset_hit;
+    held = u_reg.held;
     after = u_reg.read_data;
     wait (rst_n === 1'b1 && cfg_rst_n === 1'b1 && controller_rst_n === 1'b1);
     if (cfg_side) begin
@@ -1804,6 +1804,9 @@ module rmu_tb;
       end
       default: begin
         // a transfer done before leaves the reset value; an abandoned write may land once
+        if (!write_it && acked) check(after == control_shadow,
+                                      $sformatf("read done before both resets returned %0h, expected %0h",
+                                                after, control_shadow));
         u_reg.read(REG_CONTROL, after);
         if (write_it && !acked) check(after == WINDOW_RESET || after == value,
                                       $sformatf("both resets at cycle %0d left CONTROL %0h", delay, after));
