@@ -116,7 +116,10 @@ module rmu_register_block
     .q   (request_seen)
   );
 
-  assign access = request_seen && !clk_ack;
+  // No access while the clk side is in reset. The request of a transfer acknowledged just before
+  // rst_n fell can still be seen here, and a second read would change the held data while the
+  // register port may still be taking it.
+  assign access = request_seen && !clk_ack && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
