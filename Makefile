@@ -308,6 +308,7 @@ signoff:
 	step "targets" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets; \
 	step "targets on bad inputs" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets-fault; \
 	step "four-state reset check" $(MAKE) xcheck xcheck-fault; \
+	step "reset path check" $(MAKE) reset-paths reset-paths-fault; \
 	step "$(SLICE) scan shift" $(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault; \
 	step "$(TOP) scan shift" $(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault; \
 	step "models" $(MAKE) model model-faults model-cases; \
