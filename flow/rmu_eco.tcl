@@ -160,11 +160,19 @@ dict for {tap pins} $tap_sinks {
   $feed setDoNotTouch 0
   [$tap_input getNet] setDoNotTouch 0
   $tap_input disconnect
+
+  # Every net of the chain is freed before any buffer goes, since each buffer's input is the output
+  # net of the next one.
+  set removed {}
   foreach entry [lrange $chain 0 [expr {$taken - 1}]] {
     set buffer [lindex $entry 0]
     set out [[$buffer findITerm Y] getNet]
     $buffer setDoNotTouch 0
     $out setDoNotTouch 0
+    lappend removed [list $buffer $out]
+  }
+  foreach entry $removed {
+    lassign $entry buffer out
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out
   }
