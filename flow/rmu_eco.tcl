@@ -202,33 +202,80 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend trunk_layers [$layer getName]
   }
 }
-set trunks [trunk_nets]
-set trunks_rerouted 0
-foreach net $trunks {
+# A trunk wire off its layers, as boxes in database units
+proc trunk_off_shapes {net} {
+  global dbu trunk_layers
+  set boxes {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    continue
+    return $boxes
   }
   set iterator [odb::dbWireShapeItr]
   $iterator begin $wire
   set shape [odb::dbShape]
-  set off 0
   while {[$iterator next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getName] ni $trunk_layers \
         && max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) > $dbu} {
-      set off 1
-      break
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  if {$off} {
-    odb::dbWire_destroy $wire
-    incr trunks_rerouted
+  return $boxes
+}
+
+# With neighbours set, the signal nets with wire within a micron of such a piece are routed anew too,
+# since their wires can stand over the trunk's pin where its vias would go down.
+proc reroute_trunks {{neighbours 0}} {
+  global block dbu trunk_layers
+  set trunks [trunk_nets]
+  set rerouted 0
+  set areas {}
+  foreach net $trunks {
+    set boxes [trunk_off_shapes $net]
+    if {[llength $boxes] > 0} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend areas [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
+      }
+    }
   }
+  set moved 0
+  if {$neighbours && [llength $areas] > 0} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin $wire
+      set shape [odb::dbShape]
+      set near 0
+      while {!$near && [$iterator next $shape]} {
+        foreach area $areas {
+          lassign $area x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        odb::dbWire_destroy $wire
+        incr moved
+      }
+    }
+  }
+  puts "eco: [llength $trunks] trunk nets, $rerouted of them routed anew on $trunk_layers, with $moved nets beside them"
+  if {$rerouted > 0} {
+    route_and_extract
+  }
+  return [expr {$rerouted + $moved}]
 }
-puts "eco: [llength $trunks] trunk nets, $trunks_rerouted of them routed anew on $trunk_layers"
-if {$trunks_rerouted > 0} {
-  route_and_extract
-}
+set eco_edits [expr {$eco_edits + [reroute_trunks]}]
 
 # Line nets off the lower layers
 # On the routed top of run P19b, 6,270 of the 10,830 repeater line nets had more than 5 um of wire on M1
@@ -392,6 +439,42 @@ set cells_before [llength [$block getInsts]]
 set_dont_use $hold_buffers
 repair_design -slew_margin 5
 unset_dont_use $hold_buffers
+
+# Long segments that repair leaves
+# Repair adds no buffer on a routed net: on run P23 a line's last segment ran 368 um from its repeater
+# to a scan input at the west edge, 597 ps at SS, and repair added nothing. A load still over
+# slew_release gets buffers like the driver at even steps of at most long_step um on the straight way
+# from the driver, and the new nets are routed with the hold buffers.
+set long_step 100.0
+set long_buffers 0
+foreach name $released {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set target [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set pin [get_pins $target]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $slew_release} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($distance / $long_step)) - 1)}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set x [expr {($driver_x + ($load_x - $driver_x) * $k / double($count + 1)) / $dbu}]
+      set y [expr {($driver_y + ($load_y - $driver_y) * $k / double($count + 1)) / $dbu}]
+      set buffer [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $target \
+        -location [list $x $y] -buffer_name long_buffer -net_name long_buffer_net]
+      set target [list [get_full_name $buffer]/A]
+      incr long_buffers
+    }
+    puts [format "eco: %s, %.0f um to %s, %d buffers" $name $distance [get_full_name $pin] $count]
+  }
+}
+
 set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
 foreach name $released {
   [$block findNet $name] setDoNotTouch 1
@@ -423,3 +506,15 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set eco_edits [expr {$eco_edits + $hold_cells}]
 puts "eco: $hold_cells hold buffers, hold WNS at FF [format %.1f [sta::worst_slack -min -corner fast]] ps"
+
+# The later routes move trunk nets too: on run P23 the line nets taken up to M4 to M7 stood over a trunk
+# buffer's input, and its route came down 3 um away and ran on M2. The last hold buffers are routed
+# here, and the trunks judged again, each still off its layers routed anew with the nets beside it.
+route_and_extract
+foreach round {1 2} {
+  set trunk_edits [reroute_trunks 1]
+  set eco_edits [expr {$eco_edits + $trunk_edits}]
+  if {$trunk_edits == 0} {
+    break
+  }
+}
