@@ -1461,13 +1461,155 @@ module rmu_tb;
     $display("FIGURE %s %0d", figure, worst);
   endtask
 
+  // Late reads placed across the tag ring. In every slice, writes held at the link take the tags
+  // below a window and stand-in writes take the window itself. The streams then take the tags above
+  // it, and the stand-ins are answered so that a run of late reads of ID 4s fills the window. When
+  // one late read is granted, the next one becomes next for its ID while a stream line above the
+  // window is on show. It must take over before that line is granted, or the turn goes past it and
+  // has to come round the whole ring. The windows move with each round, so that over the rounds the
+  // late reads meet the turn at most places in the ring.
+  localparam int RUN_LENGTH = 28;
+  int run_windows[4] = '{1, 28, 55, 82};
+
+  task automatic late_runs_across_ring();
+    int depth;
+    int held;
+    int start;
+    int first_bound;
+    int step_bound;
+    int worst_first;
+    int worst_step;
+    int waiting;
+    int window[8];
+    int first_order[8];
+    int answers_start[8];
+    int answered[8];
+    int last_answer[8];
+    bit failed[8];
+    u_link.latency_min = 30;
+    u_link.latency_max = 40;
+    depth = 4;
+
+    // The first late read may wait for the link, the response path and the stream lines ahead of it
+    // in its slice, with the same margin as late_requests_beside_streams. Each later one has only
+    // the read before it ahead, so it leaves at the slice's next grant.
+    first_bound = 5 * (u_link.latency_max + RESPONSE_LATENCY_MAX + (3 * depth + 1) * slice_count) / 4;
+    step_bound = 5 * slice_count / 4;
+
+    worst_first = 0;
+    worst_step = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int slice = 0; slice < slice_count; slice++) window[slice] = run_windows[(slice + round) % 4];
+
+      // held writes below the window and stand-ins in it
+      u_link.hold = 1'b1;
+      held = 0;
+      for (int index = 0; index < run_windows[3] + RUN_LENGTH; index++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          if (index < window[slice]) begin
+            write(5'(4 * slice + 1), fresh_line(slice));
+            held++;
+          end else if (index < window[slice] + RUN_LENGTH) begin
+            write(5'(4 * slice), fresh_line(slice));
+            held++;
+          end
+        end
+      end
+      start = cycle;
+      while (u_link.held_count() < held && cycle - start < 3000) @(posedge clk);
+      check(u_link.held_count() == held, $sformatf("%0d of %0d writes held at the link", u_link.held_count(), held));
+      u_link.hold = 1'b0;
+
+      // streams above the window
+      u_axi.rready_hold = 1'b1;
+      for (int id = 0; id < id_count; id++) stream_issued[id] = r_seen[id];
+      start = u_sb.requests;
+      traffic_on = 1'b1;
+      fork
+        slice_streams(depth, 1'b0);
+      join_none
+      wait_requests(start + 3 * depth * slice_count, 2000, "streams above the windows");
+      wait_stalled(50, 1000);
+
+      // stand-ins answered
+      for (int slice = 0; slice < slice_count; slice++) begin
+        answers_start[slice] = b_seen[4 * slice];
+        for (int tag = window[slice]; tag < window[slice] + RUN_LENGTH; tag++) begin
+          check(u_link.release_tag({3'(slice), 7'(tag)}), $sformatf("no held write at tag %0d of slice %0d", tag, slice));
+        end
+      end
+      start = cycle;
+      waiting = slice_count;
+      while (waiting > 0 && cycle - start < 1000) begin
+        @(posedge clk);
+        waiting = 0;
+        for (int slice = 0; slice < slice_count; slice++) begin
+          if (b_seen[4 * slice] < answers_start[slice] + RUN_LENGTH) waiting++;
+        end
+      end
+      check(waiting == 0, "stand-in writes not answered");
+
+      // late reads in the windows
+      start = u_sb.requests;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        first_order[slice] = u_sb.read_order[4 * slice];
+        answers_start[slice] = r_seen[4 * slice];
+      end
+      for (int index = 0; index < RUN_LENGTH; index++) begin
+        for (int slice = 0; slice < slice_count; slice++) read(5'(4 * slice), fresh_line(slice));
+      end
+      wait_requests(start + RUN_LENGTH * slice_count, 1000, "late reads in the windows");
+      for (int slice = 0; slice < slice_count; slice++) begin
+        for (int index = 0; index < RUN_LENGTH; index++) begin
+          check(u_sb.read_tag(5'(4 * slice), first_order[slice] + index) == {3'(slice), 7'(window[slice] + index)},
+                $sformatf("late read %0d of slice %0d not at tag %0d", index, slice, window[slice] + index));
+        end
+      end
+      wait_cycles(u_link.latency_max + RESPONSE_LATENCY_MAX + 10 + 3 * round);
+
+      // answers while the streams run
+      u_axi.rready_hold = 1'b0;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        answered[slice] = 0;
+        last_answer[slice] = cycle;
+        failed[slice] = 1'b0;
+      end
+      waiting = slice_count;
+      while (waiting > 0) begin
+        @(posedge clk);
+        waiting = 0;
+        for (int slice = 0; slice < slice_count; slice++) begin
+          if (failed[slice] || answered[slice] == RUN_LENGTH) continue;
+          if (r_seen[4 * slice] - answers_start[slice] > answered[slice]) begin
+            if (answered[slice] == 0 && cycle - last_answer[slice] > worst_first) worst_first = cycle - last_answer[slice];
+            if (answered[slice] > 0 && cycle - last_answer[slice] > worst_step) worst_step = cycle - last_answer[slice];
+            answered[slice]++;
+            last_answer[slice] = cycle;
+          end else if (cycle - last_answer[slice] > (answered[slice] == 0 ? first_bound : step_bound)) begin
+            error($sformatf("late read %0d of slice %0d at tag %0d in round %0d not answered %0d cycles after %s",
+                            answered[slice], slice, window[slice] + answered[slice], round,
+                            cycle - last_answer[slice], answered[slice] == 0 ? "the hold" : "the one before"));
+            failed[slice] = 1'b1;
+          end
+          if (!failed[slice] && answered[slice] < RUN_LENGTH) waiting++;
+        end
+      end
+
+      traffic_on = 1'b0;
+      u_link.release_all(u_link.latency_min, u_link.latency_max);
+      wait_idle(4000, "late reads across the ring");
+    end
+    $display("FIGURE late_run_first_cycles %0d", worst_first);
+    $display("FIGURE late_run_step_cycles %0d", worst_step);
+  endtask
+
   // 7. backpressure
   task automatic test_backpressure();
     int first_order[2];
     int b_before;
     int r_before;
     int start;
-    max_cycles = 30000;
+    max_cycles = 40000;
     u_link.latency_min = 60;
     u_link.latency_max = 200;
 
@@ -1567,6 +1709,9 @@ module rmu_tb;
     late_requests_beside_streams(1'b0, 30, 1);
     late_requests_beside_streams(1'b0, 100, 4);
     late_requests_beside_streams(1'b1, 100, 4);
+
+    // late reads across the tag ring
+    late_runs_across_ring();
   endtask
 
   // 8. the block's own error answers
@@ -2096,6 +2241,7 @@ module rmu_tb;
       "model_cases": test_model_counterexamples();
       "late_reads_full_rate": late_requests_beside_streams(1'b0, 100, 4);
       "late_writes_full_rate": late_requests_beside_streams(1'b1, 100, 4);
+      "late_runs_across_ring": late_runs_across_ring();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
