@@ -308,7 +308,8 @@ the side strip, with a repeater at the corner, since no repeater can stand over 
 segment is routed with a length limit of 1.2 times its span plus 5 um. In the ECO, a line net whose
 driver misses setup by more than 150 ps, or whose load sees more than 300 ps of slew, and that still
 carries more than 5 um of wire on M1 to M3 is routed anew on M4 to M7, once before the hold buffers and
-once after their routes (runs P21 and P22b). The OR
+once after their routes (runs P21 and P22b). A load that slew repair still leaves over 300 ps gets
+buffers like its driver at even steps of at most 100 um (run P23b). The OR
 chains' gates are OR2x6. Repeaters, chain gates and their output nets are kept from repair, which had
 buffered the same wires with small buffers every 45 um (run P14); the short net from a driver to its
 line's first repeater is left to repair.

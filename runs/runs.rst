@@ -405,3 +405,36 @@ stage did not produce the figure.
      - 0
      - 219,132 / 67% (slices included)
      - :doc:`p22_clean_rebuild`
+   * - P23
+     - slice
+     - e66e33c
+     - GDS, views and whole sign-off on the mended RTL (SIGNOFF PASS at 3a66ecf)
+     - +10.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 13,594 / 54%
+     - :doc:`p23_rtl_mends`
+   * - P23
+     - top
+     - 5ecbecf
+     - GDS and views (new run on the mended RTL and P23's slice; ECO as amended in 5ed9eb9 and e44e905 without its last part)
+     - -190
+     - -248
+     - +7.5
+     - 0
+     - 0
+     - 219,323 / 67% (slices included)
+     - :doc:`p23_rtl_mends`
+   * - P23b
+     - top
+     - e44e905
+     - GDS, views, sign-off of the timing, electrical, level, placement and layout checks, DRC and LVS (P23 through routing, the ECO with buffers on a long segment)
+     - -196
+     - -247
+     - +7.5
+     - 0
+     - 0
+     - 219,325 / 67% (slices included)
+     - :doc:`p23_rtl_mends`

@@ -46,9 +46,13 @@ rmu,wire_length_um,2.936e+06
 rmu_slice,bench_accept_rate_pct,100
 rmu_slice,bench_cycles,4742
 rmu_slice,bench_functional_cfg_reset_ack_ns,77.4
-rmu_slice,bench_functional_clk_reset_ack_ns,77.4
+rmu_slice,bench_functional_clk_reset_ack_ns,87.4
 rmu_slice,bench_functional_first_credit_cycles,38
-rmu_slice,bench_late_read_cycles,319
+rmu_slice,bench_late_read_cycles,302
+rmu_slice,bench_late_read_cycles_ready_30,1095
+rmu_slice,bench_late_run_first_cycles,107
+rmu_slice,bench_late_run_step_cycles,8
+rmu_slice,bench_late_write_cycles,307
 rmu_slice,bench_link_outstanding_peak,1005
 rmu_slice,bench_live_limit_reads_accepted,1026
 rmu_slice,bench_live_limit_writes_accepted,1026
@@ -58,32 +62,32 @@ rmu_slice,bench_req_rate_pct,99.4
 rmu_slice,bench_request_latency_cycles,8
 rmu_slice,bench_response_latency_cycles,10
 rmu_slice,bench_rsp_rate_pct,99.8
-rmu_slice,bench_shuffled_burst_cycles,296
+rmu_slice,bench_shuffled_burst_cycles,289
 rmu_slice,bench_single_id_accept_rate_pct,100
 rmu_slice,bench_single_id_link_outstanding_peak,999
 rmu_slice,bench_single_id_req_rate_pct,98.9
 rmu_slice,bench_single_id_rsp_rate_pct,98.7
 rmu_slice,bench_single_id_tags_peak,1022
 rmu_slice,bench_single_id_window_cycles,2000
-rmu_slice,bench_slice_burst_cycles,338
+rmu_slice,bench_slice_burst_cycles,339
 rmu_slice,bench_tags_peak,1016
 rmu_slice,bench_test_mode_cfg_reset_ack_ns,67.4
-rmu_slice,bench_test_mode_clk_reset_ack_ns,57.4
+rmu_slice,bench_test_mode_clk_reset_ack_ns,67.4
 rmu_slice,bench_test_mode_first_credit_cycles,36
 rmu_slice,bench_window_cycles,2000
 rmu_slice,bench_window_end_ns,3677
 rmu_slice,bench_window_start_ns,1677
 rmu_slice,bench_writes_beside_atomic_accepted_pct,99.8
 rmu_slice,bench_writes_beside_fenced_write_accepted_pct,99.8
-rmu_slice,cell_area_um2,9993.82
+rmu_slice,cell_area_um2,10120.2
 rmu_slice,core_area_um2,25270.2
 rmu_slice,die_area_um2,25446.5
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,4
-rmu_slice,hold_slack_ns,0.00669
+rmu_slice,hold_slack_ns,0.005588
 rmu_slice,period_ns,1
-rmu_slice,power_mw,44.2987
-rmu_slice,setup_slack_ns,0.010773
-rmu_slice,synth_cells,57021
-rmu_slice,timed_endpoints,63160
-rmu_slice,wire_length_um,573892
+rmu_slice,power_mw,44.0027
+rmu_slice,setup_slack_ns,0.010616
+rmu_slice,synth_cells,58502
+rmu_slice,timed_endpoints,63164
+rmu_slice,wire_length_um,588680
