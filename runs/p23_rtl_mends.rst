@@ -115,3 +115,57 @@ north-west tap, which clocks the steering, stays 52 ps late because its own regi
 Compared with P22b, every top figure is worse: setup by 34 ps, insertion by 63 ps (now a miss),
 skew by 38 ps, flat hold at FF by 8 ps. The top was placed anew on a netlist with one more register
 and on slice views whose clock arrives 27 ps later, and none of P19b's to P22b's layout came over.
+
+P23b's sign-off
+---------------
+
+``signoff run signoff/rmu.toml -D build=build/p23 --out build/p23/signoff/rmu --only
+parasitics,corners,slack,electrical,levels,placement,routing,ir,power,grid,macros -j 6`` at commit
+e44e905, in a build folder of its own::
+
+    PASS  placement    4 of 4 items passed, 414 s
+    PASS  grid         7 of 7 items passed, 1987 s
+    PASS  macros       7 of 7 items passed, 2386 s
+    FAIL  electrical   13 of 14 items passed, 2992 s
+            fail pending/*: nothing fails under the pending row rmu:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 2999 s
+    OPEN  slack        39 of 42 items passed, 3000 s
+            fail setup/func/SS: -0.19314 ns (at least 0), u_distributor.send_lanes[3][5]$_DFF_P_/QN to
+            u_slice0/rsp_data[477]; 3709 of 43986 endpoints miss, by 182.8 ns in all
+            fail hold/func/FF: -0.000534 ns (at least 0), u_slice1/rdat_data[12] to
+            u_read_output.skid_data[2][12]$_DFFE_PP_/D; 3 of 43949 endpoints miss, by 0.00069 ns in all
+            (the same hold miss in the shift mode)
+    PASS  corners      11 of 11 items passed, 3000 s
+    PASS  power        4 of 4 items passed, 3456 s
+    PASS  ir           2 of 2 items passed, 4301 s
+    PASS  routing      6 of 6 items passed, 5014 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+Every slew, capacitance and fanout item passes (worst slew 0.299 ns at SS), so the pending row for
+electrical was removed. Static drop 1.35% on VDD and 1.32% on VSS against the top's 2.5%, power 427 mW,
+0 shorts, opens or rule violations over 98,126 signal nets. Sign-off's worst paths at SS are the
+broadcast from the distributor's send lanes into slice 0 (-193.1 to -177.5 ps), then the reset
+synchronizer's path to the distributor's status register at -176.9 ps.
+
+DRC and LVS (``--only drc,lvs``) ran on P23 beside its ECO work: LVS passed (7 of 7 items, 1,239 s),
+and the run was stopped in DRC to give P23b's runs the machine. On P23b the same run was killed by the
+kernel for memory while three other sign-off runs and CI shared the machine, before it had reported.
+
+Not run
+-------
+
+* DRC of the top on P23 or P23b (see above); it last passed on P19b.
+* The top's clock, SDC, constraint and exception audits (last on P18), and its gate-level simulation,
+  equivalence, RTL and crossings checks (last on P19b). CI ran the top's bench, coverage and mutant
+  draw at 3a66ecf and f2a679d (28 of 30 and 20 of 20 both times, 13 of 13 CI steps passing).
+* ``make signoff`` as a whole, and the scan shift simulation of either level on P23.
+
+Next
+----
+
+* The response broadcast into slice 0 and the reset path: line reroutes judged at global route, or the
+  distributor's send registers and the reset's AND gate placed nearer their loads.
+* Insertion and skew across the levels: the top's taps follow the slices' registers, whose insertion
+  rose by 27 ps, and the north-west tap stays late while its registers miss setup.
+* Flat hold at FF (-24.8 ps): the ECO repairs hold against the slice's timing model, and flat timing
+  reads the link response and register-port inputs 30 ps worse.
