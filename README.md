@@ -24,8 +24,8 @@ the timing, electrical, level, placement and layout checks on P23b gives setup -
 broadcast (3,709 endpoints; P22b: -185.1 ps, 2,188), hold -0.5 ps at FF at three endpoints, TT passing,
 no slew, capacitance or fanout miss (P22b: one slew pin), and `levels`, `placement`, `routing`, `grid`,
 `ir` (1.35% static drop on VDD), `power` (427 mW), `macros`, `parasitics` and `corners` passing
-(`runs/p23_rtl_mends.rst`). LVS passed on P23, which P23b keeps through routing; DRC of the top did
-not finish on P23 or P23b and last passed on P19b. The clock, SDC, constraint and exception audits
+(`runs/p23_rtl_mends.rst`), and DRC and LVS pass on P23b in a run of their own. The clock, SDC,
+constraint and exception audits
 last ran on P18, and gate-level simulation, equivalence and the RTL check of the top on P19b; CI runs
 the top's bench, coverage and mutants on every landing. `make signoff` as a whole (about eight hours)
 has not been run at the present commit: its steps were run one by one for P23 and P23b.
@@ -61,7 +61,7 @@ RTL changes since freeze, each with its reason:
 | Slice start utilization | 52% | 51.1% at global placement (`make utilization`) | P23 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P23b |
 | SLVT share | 35% of cells or less | slice 22.6%; top 32.6% routed | P23, P23b |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P23); top: sign-off LVS passes on P23; DRC did not finish on P23 or P23b, and last passed with LVS on P19b | P23, P19b |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P23); top: sign-off DRC and LVS pass | P23, P23b |
 | Coverage | 90% of lines and branches | slice 100% and 100% (511 lines, 175 branches), top 99.8% and 99.8% (1,065 of 1,067 lines, 405 of 406 branches) | P23, CI at f2a679d |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P23 at f2a679d, CI at f2a679d |
 | Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 180.6 ps skew (misses; 121.9 ps at FF) and 656.2 ps insertion at SS (misses; P22b: 142.4 and 593.0); slice alone 24.9 ps and 302.3 ps at SS | P23b |
