@@ -123,6 +123,8 @@ module rmu_slice_return
   logic [SEQ_WIDTH-1:0]         b_shown_seq;
   logic [1:0]                   b_shown_resp;
   logic [MERGE_COUNT_WIDTH-1:0] b_shown_merge;
+  logic                         r_shown_stale;
+  logic                         b_shown_stale;
 
   // class and ID lookup at arrival
   assign arrival_class = tag_class[arrival_tag];
@@ -346,9 +348,10 @@ module rmu_slice_return
     // as an atomic's R, whose number the arbiter does not check. The B on show is left out: shown
     // again after a grant it would only waste the next cycle, in which another B of this slice may
     // be granted. Once a B has been granted ahead of the first in turn, the B on show stays in
-    // the choice too, so that the first is shown in every cycle until its grant. An atomic's R is
-    // unordered and goes with the nearest.
-    assign b_exclude[tag] = b_shown[tag] || (b_on_show_here && !b_hold);
+    // the choice too, so that the first is shown in every cycle until its grant. A tag whose copy
+    // was on show as its grant came back is chosen afresh in the next cycle, since the copy holds
+    // its number from before the grant. An atomic's R is unordered and goes with the nearest.
+    assign b_exclude[tag] = (b_shown[tag] && !b_shown_stale) || (b_on_show_here && !b_hold);
     assign r_near0[tag] = r_ready[tag] && (tag_fetch[tag] || tag_near[tag] == 2'd0);
     assign r_near1[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd1;
     assign r_near2[tag] = r_ready[tag] && !tag_fetch[tag] && tag_near[tag] == 2'd2;
@@ -486,8 +489,23 @@ module rmu_slice_return
                      || (b_shown_near1 && !b_found_near0 && !b_found_near1)
                      || (b_shown_near2 && !b_found);
 
-  assign r_again = (r_shown_wins || r_shown_first) && !rcand_grant;
-  assign b_again = (b_shown_wins || b_shown_first) && !bcand_grant;
+  assign r_again = (r_shown_wins || r_shown_first) && !rcand_grant && !r_shown_stale;
+  assign b_again = (b_shown_wins || b_shown_first) && !bcand_grant && !b_shown_stale;
+
+  // stale copies
+  // A tag on show in two cycles running has its second showing loaded before the grant of the
+  // first is known. When that grant comes, the copy is marked, so that it is never shown again
+  // from the registers that keep what was on show.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      r_shown_stale <= 1'b0;
+      b_shown_stale <= 1'b0;
+    end
+    else begin
+      r_shown_stale <= rcand_grant && rcand_valid && r_cand_tag == r_shown_tag;
+      b_shown_stale <= bcand_grant && bcand_valid && b_cand_tag == b_shown_tag;
+    end
+  end
 
   // candidate registers
   always_ff @(posedge clk) begin
@@ -585,6 +603,22 @@ module rmu_slice_return
     b_shown_resp <= bcand_resp;
     b_shown_merge <= b_cand_merge;
   end
+
+  // A candidate on show carries what its tag holds in that cycle. The checks wait for the first
+  // reset, because registers start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  r_present: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    rcand_valid |-> r_ready[r_cand_tag] && rcand_id == tag_id[r_cand_tag] && rcand_seq == tag_seq[r_cand_tag]);
+  b_present: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    bcand_valid |-> b_ready[b_cand_tag] && bcand_id == tag_id[b_cand_tag] && bcand_seq == tag_seq[b_cand_tag]
+                    && b_cand_merge == tag_merge[b_cand_tag]);
 
   // R grant starts the ROB read; the tag is freed when its line has left the ROB
   assign read_start = rcand_grant;
