@@ -76,15 +76,19 @@ set m7_free_phase 0
 # (min_clock_tree_path and max_clock_tree_path on clk), which the tree builder counts, so a slice's clk
 # pin is reached that much earlier than a register of the top.
 set port_buffer BUFx2_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The trees of both levels are built in SLVT, so that they scale alike between corners and the insertion
+# across the levels stays within the specification's 595 ps. In LVT the slice's own tree took 302 ps at SS
+# (run P23), half the budget.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_max_slew 55
-set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_pins {}
 set keep_clock_tree 1
 # With 5 ps of margin the routed top of run P15 still missed hold at FF by 0.7 ps at sign-off, at 7 of
-# slice 7's egress outputs into the middle register
-set hold_margin 8
+# slice 7's egress outputs into the middle register, and with 8 ps run P23b missed by 0.5 ps at 3 of slice
+# 1's read data outputs into the R output's skid buffer
+set hold_margin 10
 
 # routing
 set route_start_setup_miss 20

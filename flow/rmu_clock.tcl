@@ -202,6 +202,83 @@ set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 source $flow_dir/rmu_clock_groups.tcl
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
+
+# Gates lifted up their tap's tree
+# A gate whose net got a tree of its own clocks its registers that tree's depth after the rest of its
+# tap. On the routed top of run P23b the steering's registers behind such a gate came 94 ps after their
+# tap's mean and set the insertion across the levels (656 ps). Each such gate's clock input moves one
+# buffer up the tap's tree a round, while that brings its registers' mean nearer the tap's.
+proc gate_above {pin} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    if {[string match clock_tap_* [get_full_name $cell]]} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return ""
+}
+
+set gates_lifted {}
+foreach net_name $gated_nets {
+  lappend gates_lifted [[[$block findNet $net_name] getFirstOutput] getInst]
+}
+set lifts 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [tap_groups $slice_master] tap_sinks slice_pins
+  set moved 0
+  dict for {tap pins} $tap_sinks {
+    set tap_mean [mean_arrival $pins]
+    set behind [dict create]
+    foreach pin $pins {
+      set gate [gate_above $pin]
+      if {$gate ne ""} {
+        dict lappend behind $gate $pin
+      }
+    }
+    foreach gate $gates_lifted {
+      set name [$gate getName]
+      if {![dict exists $behind $name]} {
+        continue
+      }
+      set late [expr {[mean_arrival [dict get $behind $name]] - $tap_mean}]
+      set clock_input [$gate findITerm CLK]
+      set net [$clock_input getNet]
+      set feeder [$net getFirstOutput]
+      if {$feeder eq "NULL" || ![string match clkbuf_* [[$feeder getInst] getName]]} {
+        continue
+      }
+      set feeder_inst [$feeder getInst]
+      set saved [expr {[get_property [get_pins $name/CLK] arrival_max_rise] \
+        - [get_property [get_pins [$feeder_inst getName]/A] arrival_max_rise]}]
+      if {abs($late - $saved) >= abs($late)} {
+        continue
+      }
+      $clock_input disconnect
+      $clock_input connect [[$feeder_inst findITerm A] getNet]
+      puts [format "clock: %s %.1f ps after its tap's mean, moved ahead of %s (%.1f ps)" $name $late [$feeder_inst getName] $saved]
+      incr moved
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $feeder_inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  incr lifts $moved
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $lifts moves of gates up their taps' trees"
+
 lassign [tap_groups $slice_master] tap_sinks slice_pins
 set delays_added 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {

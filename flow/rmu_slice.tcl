@@ -45,11 +45,14 @@ set place_density 0.62
 
 # clock tree
 set port_buffer BUFx2_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The trees of both levels are built in SLVT, so that they scale alike between corners and the insertion
+# across the levels stays within the specification's 595 ps. In LVT the slice's own tree took 302 ps at SS
+# (run P23), half the budget.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_max_slew 55
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 5
 
 # routing
