@@ -291,6 +291,12 @@ late-reads:
 late-writes:
 	$(BENCH_RUN) late_writes_full_rate
 
+# partial writes that merge, with B taken in every cycle: three to six IDs at a time in one slice, then
+# beside reads and full-line writes in every slice; both run, and either failing fails the target
+.PHONY: merged-writes
+merged-writes:
+	@failed=0; for test in merged_writes_b_every_cycle merged_writes_mixed; do $(BENCH_RUN) $$test || failed=1; done; exit $$failed
+
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
 # Every step runs even where an earlier one failed, and the recipe fails if any did. The sign-off
 # command exits 0 on SIGNOFF OPEN too, so its verdict line decides.

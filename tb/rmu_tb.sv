@@ -613,7 +613,7 @@ module rmu_tb;
     logic [41:0] line;
     int start;
     int answered;
-    max_cycles = 20000;
+    max_cycles = 30000;
     u_link.latency_min = 20;
     u_link.latency_max = 40;
     u_reg.write(REG_CONTROL, 32'd255);
@@ -799,6 +799,10 @@ module rmu_tb;
       u_link.hold = 1'b0;
       wait_idle(3000, "merged writes drain");
     end
+
+    // merged writes with B taken in every cycle, in one slice and in mixed traffic
+    merged_writes_b_every_cycle(1, 60);
+    merged_writes_mixed(4000);
   endtask
 
   task automatic merged_groups(logic [4:0] id, int words);
@@ -813,6 +817,102 @@ module rmu_tb;
         write(id, addr);
       end
     end
+  endtask
+
+  // Writes of one ID to one line, back to back, with disjoint strobes: each byte goes to one of
+  // the writes or to none, and each write has at least one.
+  function automatic void partial_run(logic [4:0] id, logic [47:0] addr, int count);
+    logic [63:0] strb[$];
+    int owner;
+    for (int index = 0; index < count; index++) strb.push_back('0);
+    for (int lane = 0; lane < 64; lane++) begin
+      owner = (lane < count) ? lane : int'($urandom_range(count, 0));
+      if (owner < count) strb[owner][lane] = 1'b1;
+    end
+    for (int index = 0; index < count; index++) write(id, addr, strb[index]);
+  endfunction
+
+  // IDs whose writes still wait for a B after a drain that did not finish
+  function automatic void report_waiting_writes(string what);
+    for (int id = 0; id < id_count; id++) begin
+      if (u_sb.unanswered(1, 5'(id)) > 0)
+        error($sformatf("%s: ID %0d has %0d writes without a B", what, id, u_sb.unanswered(1, 5'(id))));
+    end
+  endfunction
+
+  // Merged writes in one slice with B taken in every cycle. In each round three to six of IDs 0 to
+  // 7 write two or three parts of a line of their own, so that each ID's run goes out as one link
+  // word. The link answers 4 to 24 cycles later in random order, so the slice holds several merged
+  // tags at once, each with more than one B to show, and an ID often has two of them. The link's
+  // status differs from line to line, so a B given for the wrong write shows in BRESP.
+  task automatic merged_writes_b_every_cycle(int slice, int rounds);
+    logic [4:0] ids[$];
+    logic [4:0] id;
+    bit taken;
+    int count;
+    u_reg.write(REG_CONTROL, 32'd64);
+    u_link.latency_min = 4;
+    u_link.latency_max = 24;
+    u_link.random_status = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      ids.delete();
+      count = int'($urandom_range(6, 3));
+      while (ids.size() < count) begin
+        id = 5'($urandom_range(7, 0));
+        taken = 1'b0;
+        foreach (ids[index]) taken |= ids[index] == id;
+        if (!taken) ids.push_back(id);
+      end
+      foreach (ids[index]) partial_run(ids[index], fresh_line(slice), int'($urandom_range(3, 2)));
+      while (!u_axi.empty()) @(posedge clk);
+      wait_cycles(int'($urandom_range(20, 0)));
+    end
+
+    // The last entries close by the window, 73 cycles after their first write.
+    wait_idle(1000, "merged writes with B in every cycle");
+    if (!u_sb.idle()) report_waiting_writes("merged writes with B in every cycle");
+    u_link.random_status = 1'b0;
+  endtask
+
+  // Reads, full-line writes, single partial writes and runs of two to five partial writes that
+  // merge, on IDs 0 to 7 over every slice, until stopped
+  task automatic merging_traffic();
+    logic [4:0] id;
+    int slice;
+    int draw;
+    slice = 0;
+    while (traffic_on) begin
+      @(posedge clk);
+      if (u_axi.read_queue.size() < 2) begin
+        read(5'($urandom_range(7, 0)), fresh_line(slice));
+        slice = (slice + 1) % 8;
+      end
+      if (u_axi.write_queue.size() < 2) begin
+        id = 5'($urandom_range(7, 0));
+        draw = int'($urandom_range(99, 0));
+        if (draw < 40) write(id, fresh_line(slice));
+        else if (draw < 50) write(id, fresh_line(slice), random_strobes());
+        else partial_run(id, fresh_line(slice), int'($urandom_range(5, 2)));
+        slice = (slice + 1) % 8;
+      end
+    end
+  endtask
+
+  // The same with other traffic beside the merged writes
+  task automatic merged_writes_mixed(int cycles);
+    u_reg.write(REG_CONTROL, 32'd64);
+    u_link.latency_min = 4;
+    u_link.latency_max = 60;
+    u_link.random_status = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      merging_traffic();
+    join_none
+    wait_cycles(cycles);
+    traffic_on = 1'b0;
+    wait_idle(1000, "mixed traffic with merged writes");
+    if (!u_sb.idle()) report_waiting_writes("mixed traffic with merged writes");
+    u_link.random_status = 1'b0;
   endtask
 
   // 6. atomics and fences
@@ -2242,6 +2342,14 @@ module rmu_tb;
       "late_reads_full_rate": late_requests_beside_streams(1'b0, 100, 4);
       "late_writes_full_rate": late_requests_beside_streams(1'b1, 100, 4);
       "late_runs_across_ring": late_runs_across_ring();
+      "merged_writes_b_every_cycle": begin
+        max_cycles = 10000;
+        merged_writes_b_every_cycle(1, 60);
+      end
+      "merged_writes_mixed": begin
+        max_cycles = 10000;
+        merged_writes_mixed(4000);
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

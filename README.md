@@ -106,6 +106,7 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
     make model                         # both Murphi models, outside CI
     make model-cases                   # the models' counterexamples on the design
     make late-reads late-writes        # late answers beside three streaming IDs, on their own
+    make merged-writes                 # merged writes with B taken in every cycle, on their own
 
 The project's own checks (`xcheck`, `reset-paths`, `scan-sim`, the target checks, the floorplan check,
 the yield-rule report) are each run once on a planted fault by a `-fault` target or a case under
@@ -121,6 +122,13 @@ R or B is then taken in random cycles and in every cycle; late reads are also pl
 ring. Each late answer must come within a bound taken from the requests ahead of it in its slice (422
 cycles at full rate); the RTL before commit e66e33c failed it. `make late-reads` and `make late-writes`
 run the full-rate cases on their own.
+
+The `merging` run ends with merged writes whose B is taken in every cycle. In slice 1, three to six IDs
+at a time each write two or three disjoint parts of a line of their own, so that each ID's run merges
+into one link word, and the link answers in 4 to 24 cycles in random order. The same merged runs then go
+beside reads and full-line writes in every slice. The return arbiter's `write_window` assertion and the
+final drain check both cases, and the RTL at commit aa38cbb fails both. `make merged-writes` runs them
+on their own.
 
 The top's mutant draw in CI at commit f2a679d catches 28 of 30 and 20 of 20 in control. Its two
 survivors change no output. One inverts line bit 2 at the ORT info macro's write port, a field that
