@@ -283,7 +283,9 @@ set eco_edits [expr {$eco_edits + [reroute_trunks]}]
 # line_low_wire um on those layers loses its wires and is routed anew on M4 to M7, whose resistance is a
 # half to a third of theirs, where its driver's setup slack is below line_reroute_slack or a load's slew
 # passes slew_release. Taken up for every line net on a failing path (4,370 on P19b), the new routes
-# overflowed the strips by 91,000 tracks and left 313,000 short circuits.
+# overflowed the strips by 91,000 tracks and left 313,000 short circuits. The OR chains' nets span a
+# slice pitch too, and are taken alike: on run P24 the read data chain from slice 7 took 128 to 145 ps a
+# segment and missed setup by 213 ps.
 set line_layers M4-M7
 set low_layers {M1 M2 M3}
 set line_low_wire 5.0
@@ -293,7 +295,8 @@ proc reroute_lines {} {
   global block dbu line_layers low_layers line_low_wire line_reroute_slack slew_release
   set lines_rerouted {}
   foreach net [$block getNets] {
-    if {![string match repeater_*_y [$net getName]] || [$net getWire] eq "NULL"} {
+    if {!([string match repeater_*_y [$net getName]] || [string match *_chain_*_y [$net getName]])
+        || [$net getWire] eq "NULL"} {
       continue
     }
     set driver [$net getFirstOutput]
