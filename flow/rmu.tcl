@@ -57,8 +57,6 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
 set scan_chains {clk {32 33 34} cfg_clk {35}}
-# the chains run round the ring of strips, side by side
-set scan_ring 1
 # synchronizers: the first stage of each is followed on its chain by the second
 set sync_first_stage {_sync\.meta\$}
 set sync_stage_order {.meta$ .q$}

@@ -348,6 +348,86 @@ proc reroute_lines {} {
   puts "eco: [llength $lines_rerouted] line nets routed anew on $line_layers"
   return [llength $lines_rerouted]
 }
+# Long scan hops
+# The chains are stitched in bands across the die, so in the slices' height each band hops between the
+# west and east strips. On the routed top of run P24 repair had left one such hop as twenty small slew
+# buffers, 1.5 ns from the flop to the next one's scan input, and setup there missed by 422 ps at SS in
+# func mode, where scan inputs are timed too. A hop whose scan input misses setup loses its buffers and
+# gets buffers like the line repeaters at even steps of at most scan_hop_step um on the straight way
+# from its source, on nets held to the lines' layers. They are routed with the line nets below.
+set scan_hop_step 90.0
+set scan_hop_buffer BUFx16f_ASAP7_75t_SL
+set scan_hops 0
+set hop_nets {}
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/SI] slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} {
+    continue
+  }
+
+  # the buffers between the scan input and its source, each with one load
+  set chain {}
+  set net [$scan_input getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [$net isDoNotTouch]} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} {
+      break
+    }
+    lappend chain $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  set source [$net getFirstOutput]
+  if {$source eq "NULL"} {
+    continue
+  }
+  lassign [$source getAvgXY] found source_x source_y
+  lassign [$scan_input getAvgXY] found load_x load_y
+  set distance [expr {(abs($load_x - $source_x) + abs($load_y - $source_y)) / double($dbu)}]
+  if {$distance <= 2 * $scan_hop_step} {
+    continue
+  }
+
+  set kept_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $scan_input disconnect
+  foreach cell $chain {
+    set out [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $scan_input connect $net
+  set target [list [$inst getName]/SI]
+  set count [expr {int(ceil($distance / $scan_hop_step)) - 1}]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set x [expr {($source_x + ($load_x - $source_x) * $k / double($count + 1)) / $dbu}]
+    set y [expr {($source_y + ($load_y - $source_y) * $k / double($count + 1)) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $scan_hop_buffer -load_pins $target -location [list $x $y] \
+      -buffer_name scan_hop -net_name scan_hop_net]
+    set target [list [get_full_name $buffer]/A]
+    lappend hop_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  }
+  $net setDoNotTouch $kept_net
+  incr scan_hops
+  puts [format "eco: scan hop to %s, %.0f um, %d buffers in place of %d, setup slack %.1f ps" \
+    [$inst getName] $distance $count [llength $chain] $slack]
+}
+if {$hop_nets ne {}} {
+  hold_net_layers $line_layers $hop_nets
+}
+set eco_edits [expr {$eco_edits + $scan_hops}]
+puts "eco: $scan_hops scan hops buffered anew"
+
 set eco_edits [expr {$eco_edits + [reroute_lines]}]
 
 # Threshold voltage by slack

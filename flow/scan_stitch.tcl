@@ -51,12 +51,12 @@ foreach inst [$block getInsts] {
 
 # Serpentine order: bands of ten rows, west to east and back by turns
 set band [expr {10 * 0.27 * $dbu}]
-proc serpentine {insts {flip 0}} {
+proc serpentine {insts} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {int(-$y / $::band)}]
-    set key [expr {($row + $flip) % 2 ? -$x : $x}]
+    set key [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $key $inst]
   }
   set ordered {}
@@ -66,60 +66,6 @@ proc serpentine {insts {flip 0}} {
   return $ordered
 }
 
-proc distance {first second} {
-  lassign [$first getLocation] x0 y0
-  lassign [$second getLocation] x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-
-# Ring order
-# Where the registers stand in a ring of strips around the slices, bands across the whole die hop
-# between the west and east strips at every band in the slices' height: on the top of run P24, 61 hops
-# of about 700 um took some 43 mm of the chains' 69 mm, over the slices. Each side of the ring is taken
-# in turn (north, east, south, then west from the south up) as a serpentine of its own, whose first
-# band starts at the end nearer the last flop of the side before.
-proc ring_order {insts} {
-  lassign $::slice_origin x0 y0
-  set master [$::db findMaster $::slice_master]
-  set x0 [expr {round($x0 * $::dbu)}]
-  set y0 [expr {round($y0 * $::dbu)}]
-  set x1 [expr {$x0 + round(7 * $::slice_pitch * $::dbu) + [$master getWidth]}]
-  set y1 [expr {$y0 + [$master getHeight]}]
-  set sides [dict create north {} east {} south {} west {}]
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    if {$y >= $y1} {
-      dict lappend sides north $inst
-    } elseif {$y < $y0} {
-      dict lappend sides south $inst
-    } elseif {$x < $x0} {
-      dict lappend sides west $inst
-    } else {
-      dict lappend sides east $inst
-    }
-  }
-  set order {}
-  foreach side {north east south west} {
-    if {[dict get $sides $side] eq {}} {
-      continue
-    }
-    set parts {}
-    foreach flip {0 1} {
-      set part [serpentine [dict get $sides $side] $flip]
-      if {$side eq "west"} {
-        set part [lreverse $part]
-      }
-      lappend parts $part
-    }
-    set part [lindex $parts 0]
-    if {$order ne {} && [distance [lindex $order end] [lindex $parts 1 0]] < [distance [lindex $order end] [lindex $part 0]]} {
-      set part [lindex $parts 1]
-    }
-    lappend order {*}$part
-  }
-  return $order
-}
-
 # Names as written in the RTL, without the netlist's escapes
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -127,11 +73,7 @@ proc plain_name {inst} {
 
 # Each synchronizer's second stage follows its first stage directly
 proc domain_order {insts} {
-  if {[info exists ::scan_ring] && $::scan_ring} {
-    set ordered [ring_order $insts]
-  } else {
-    set ordered [serpentine $insts]
-  }
+  set ordered [serpentine $insts]
   set by_name [dict create]
   foreach inst $ordered {
     dict set by_name [plain_name $inst] $inst
