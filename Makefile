@@ -299,26 +299,36 @@ merged-writes:
 
 # every level from RTL to GDS, each level's sign-off, and the project's own checks; outside CI
 # Every step runs even where an earlier one failed, and the recipe fails if any did. The sign-off
-# command exits 0 on SIGNOFF OPEN too, so its verdict line decides.
+# command exits 0 on SIGNOFF OPEN too, so its verdict line decides. The slice's sign-off runs beside the
+# top's hand-off, and the own checks beside the top's sign-off, each step with a log of its own; the
+# top's sign-off starts after the slice's, whose whole run it reads.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	step() { name=$$1; shift; echo "=== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	verdict() { signoff run signoff/$$1.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)/$$1 2>&1 | tee $(SIGNOFF_OUT)/$$1.log; \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$1.log; }; \
-	step "$(SLICE) hand-off" $(MAKE) LEVEL=$(SLICE) handoff; \
-	step "$(SLICE) sign-off" verdict $(SLICE); \
-	step "$(TOP) hand-off" $(MAKE) LEVEL=$(TOP) SLICE_REMAKE=0 handoff; \
-	step "$(TOP) sign-off" verdict $(TOP); \
-	step "targets" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets; \
-	step "targets on bad inputs" $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets-fault; \
-	step "four-state reset check" $(MAKE) xcheck xcheck-fault; \
-	step "reset path check" $(MAKE) reset-paths reset-paths-fault; \
-	step "$(SLICE) scan shift" $(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault; \
-	step "$(TOP) scan shift" $(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault; \
-	step "models" $(MAKE) model model-faults model-cases; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.failed; \
+	step() { name=$$1; shift; echo "=== $$name: started $$(date +%T)"; \
+	  "$$@" > "$(SIGNOFF_OUT)/$$name.log" 2>&1 || touch "$(SIGNOFF_OUT)/$$name.failed"; \
+	  echo "=== $$name: ended $$(date +%T)"; tail -n 3 "$(SIGNOFF_OUT)/$$name.log"; }; \
+	verdict() { signoff run signoff/$$1.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)/$$1 | tee $(SIGNOFF_OUT)/$$1.verdict; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$1.verdict; }; \
+	checks() { failed=0; \
+	  $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets || failed=1; \
+	  $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets-fault || failed=1; \
+	  $(MAKE) xcheck xcheck-fault || failed=1; \
+	  $(MAKE) reset-paths reset-paths-fault || failed=1; \
+	  $(MAKE) LEVEL=$(SLICE) scan-sim scan-sim-fault || failed=1; \
+	  $(MAKE) LEVEL=$(TOP) scan-sim scan-sim-fault || failed=1; \
+	  $(MAKE) model model-faults model-cases || failed=1; \
+	  return $$failed; }; \
+	step $(SLICE)-handoff $(MAKE) LEVEL=$(SLICE) handoff; \
+	step $(SLICE)-signoff verdict $(SLICE) & \
+	step $(TOP)-handoff $(MAKE) LEVEL=$(TOP) SLICE_REMAKE=0 handoff; \
+	wait; \
+	step $(TOP)-signoff verdict $(TOP) & \
+	step own-checks checks; \
+	wait; \
+	failed=$$(cd $(SIGNOFF_OUT) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every level signed off and every own check passed"
 
 model-faults:
