@@ -105,6 +105,10 @@ Rules on this interface:
   slice can be granted in the next cycle. The first in turn then shows only every other cycle, and the
   slice's grants could fall in step with it. Once a B that is not first in turn is granted, the turn
   stays and the B on show stays in the choice, so the first shows in every cycle until it is granted.
+  Its second showing is then loaded before the grant of the first is known. When that grant comes,
+  the copy on show holds the number and merge count from before it, and is marked: in the next cycle
+  the last pick does not bring the copy back, and the tag is chosen afresh with its new number. A
+  merged write with five Bs thus shows each of them with its own number. The same mark serves R.
 - Each tag keeps its number and a two-bit distance (0, 1, 2 or further) from the local copy, computed once
   when its response arrives and moved by the advance broadcasts of its ID and direction; a further tag
   becomes distance 2 when its number equals the copy plus 3. A merged write's B grant adds one to its
