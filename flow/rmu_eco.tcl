@@ -359,15 +359,21 @@ set scan_hop_step 90.0
 set scan_hop_buffer BUFx16f_ASAP7_75t_SL
 set scan_hops 0
 set hop_nets {}
+# the failing scan inputs are listed first, since the buffers that go are among the instances
+set failing_inputs {}
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
   if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
     continue
   }
   set slack [get_property [get_pins [$inst getName]/SI] slack_max]
-  if {![string is double -strict $slack] || $slack >= 0} {
-    continue
+  if {[string is double -strict $slack] && $slack < 0} {
+    lappend failing_inputs [list $inst $slack]
   }
+}
+foreach item $failing_inputs {
+  lassign $item inst slack
+  set scan_input [$inst findITerm SI]
 
   # the buffers between the scan input and its source, each with one load
   set chain {}
