@@ -552,6 +552,10 @@ foreach name $released {
     lassign [$iterm getAvgXY] found load_x load_y
     set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
     set count [expr {max(1, int(ceil($distance / $long_step)) - 1)}]
+    # a kept load, such as a line's repeater, is freed for the edit
+    set load_inst [$iterm getInst]
+    set kept_load [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
     for {set k $count} {$k >= 1} {incr k -1} {
       set x [expr {($driver_x + ($load_x - $driver_x) * $k / double($count + 1)) / $dbu}]
       set y [expr {($driver_y + ($load_y - $driver_y) * $k / double($count + 1)) / $dbu}]
@@ -560,6 +564,7 @@ foreach name $released {
       set target [list [get_full_name $buffer]/A]
       incr long_buffers
     }
+    $load_inst setDoNotTouch $kept_load
     puts [format "eco: %s, %.0f um to %s, %d buffers" $name $distance [get_full_name $pin] $count]
   }
 }
