@@ -438,3 +438,47 @@ stage did not produce the figure.
      - 0
      - 219,325 / 67% (slices included)
      - :doc:`p23_rtl_mends`
+   * - P24
+     - slice
+     - dc8c622
+     - GDS, views and whole sign-off on the RTL with stale copies mended, tree in SLVT (SIGNOFF PASS at 29d72e8)
+     - +18.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 13,601 / 54%
+     - :doc:`p24_b_copies`
+   * - P24
+     - top
+     - dc8c622
+     - GDS and views (trees in SLVT, gates lifted up their taps' trees; insertion 510.1 ps and skew 81.3 ps across the levels)
+     - -422
+     - -395
+     - +0.9
+     - 0
+     - 0
+     - 218,798 / 67% (slices included)
+     - :doc:`p24_b_copies`
+   * - P25
+     - top
+     - fd88132
+     - stopped in detailed routing (chains round the ring; the port-level tree came out 297 to 921 ps)
+     - -632
+     - -1,100
+     - -334
+     - 0
+     - --
+     - --
+     - :doc:`p24_b_copies`
+   * - P24b
+     - top
+     - ebfa2e1
+     - GDS, views, make signoff (P24 through routing; the ECO rebuilds failing scan hops and takes the OR chains up)
+     - -227
+     - -423
+     - +2.0
+     - 0
+     - 0
+     - 218,803 / 67% (slices included)
+     - :doc:`p24_b_copies`

@@ -79,15 +79,15 @@ rmu_slice,bench_window_end_ns,3677
 rmu_slice,bench_window_start_ns,1677
 rmu_slice,bench_writes_beside_atomic_accepted_pct,99.8
 rmu_slice,bench_writes_beside_fenced_write_accepted_pct,99.8
-rmu_slice,cell_area_um2,10120.2
+rmu_slice,cell_area_um2,10127
 rmu_slice,core_area_um2,25270.2
 rmu_slice,die_area_um2,25446.5
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,4
-rmu_slice,hold_slack_ns,0.005588
+rmu_slice,hold_slack_ns,0.00756
 rmu_slice,period_ns,1
-rmu_slice,power_mw,44.0027
-rmu_slice,setup_slack_ns,0.010616
-rmu_slice,synth_cells,58502
-rmu_slice,timed_endpoints,63164
-rmu_slice,wire_length_um,588680
+rmu_slice,power_mw,43.9039
+rmu_slice,setup_slack_ns,0.016757
+rmu_slice,synth_cells,58175
+rmu_slice,timed_endpoints,63172
+rmu_slice,wire_length_um,586540

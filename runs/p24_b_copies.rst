@@ -1,0 +1,118 @@
+P24: stale B copies mended, both levels laid out again
+======================================================
+
+The slice's B choice of e66e33c keeps the B on show in the choice after a grant out of turn, so a tag
+can be on show in two cycles running, the second time as a copy loaded before the grant of the first.
+When that grant came, the copy went on being shown from the registers that keep what was on show, with
+its number and merge count from before the grant. Commit cf0f750 marks such a copy for the cycle after
+the grant: it is not shown again from those registers, and its tag is chosen afresh. R is treated
+alike. Two assertions in the slice's return state (``r_present``, ``b_present``) hold every candidate
+on show to what its tag holds in that cycle. The RTL needed new slice views and a new top, and the
+layout was changed at the same time for the clock targets that run P23b missed.
+
+The case behind the change
+--------------------------
+
+``make merged-writes`` (``merged_writes_b_every_cycle`` and ``merged_writes_mixed``, also at the end of
+the ``merging`` run) on the RTL before cf0f750::
+
+    ERROR: rtl/rmu_return_arbiter.sv:135: [ProcAssertFail] concurrent assertion failed
+           Time: 400500  Scope: rmu_tb.dut.u_return.g_match[1].write_window
+    ERROR 2991 merged_writes_b_every_cycle: ... ID 1 has 1 writes without a B
+    ERROR 5238 merged_writes_mixed: ... ID 3 has 38 writes without a B
+
+After it all three runs pass, as do ``late_reads_full_rate``, ``late_writes_full_rate`` and
+``backpressure``. With the mark taken out again and the assertions kept, ``b_present`` fails at
+384.5 ns in the first run, 16 ns before ``write_window``.
+
+The slice (P24)
+---------------
+
+``make BUILD_ROOT=build/p24 LEVEL=rmu_slice THREADS=4 handoff`` at commit dc8c622. The slice's tree is
+built from SLVT buffers now (dc8c622): its slow view's ``max_clock_tree_path`` at the lowest slew fell
+from 293.2 ps (P23) to 250.9 ps. The final report gives setup +18.3 ps at SS and hold +6.7 ps at FF.
+
+Whole sign-off at 29d72e8 (``--record``, -j 4, 4,675 s)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 0 (all): rtl/rmu_slice_return.sv:292: u_return.tag_near[19] stuck at 0 ...
+            note: survivor 27 (all): rtl/rmu_slice_combine.sv:177: reset_n stuck at 1 ...
+            note: survivor 93 (control): rtl/rmu_slice_return.sv:505: u_return.rcand_valid inverted in
+                  'rcand_grant && rcand_valid', in the logic of u_return.r_shown_stale
+    SIGNOFF PASS rmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +16.8 ps at SS, hold +7.6 ps, coverage 100% of 522 lines and 179 branches, mutants 28 of 30 and
+19 of 20 in control (two more proved equivalent), 43.9 mW, static drop 0.39%, DRC, LVS, equivalence,
+gate-level simulation and the crossing and clock audits passing. Survivor 93 takes the R half of the
+new mark: a granted R has its ready flag cleared in the cycle of its grant, so the last pick can never
+bring its copy back, and the R mark changes nothing that the bench can see. It stands as a survivor.
+
+The top (P24)
+-------------
+
+``make BUILD_ROOT=build/p24 LEVEL=rmu THREADS=8 SLICE_REMAKE=0 ROUTE_UNMET=1 handoff`` at dc8c622. Its
+trees are built from SLVT buffers too, and the clock stage moves the clock input of each gate whose net
+gets a tree of its own up its tap's tree while that brings its registers nearer the tap's mean (55
+moves). On P23b the steering's registers behind such a gate came 94 ps after their tap's mean and set
+the insertion across the levels. The hold margin went from 8 to 10 ps.
+
+The clock targets were met for the first time: insertion across the levels 510.1 ps at SS (P23b:
+656.2) and 355.2 ps at FF, skew 81.3 ps at SS and 59.1 ps at FF (P23b: 180.6 and 121.9), flat hold at
+FF +0.7 ps (P23b: -24.8). The ECO needed 276 hold buffers (P23b: 1,769). Setup, though, was worst at a
+scan hop: the chains are stitched in bands across the die, so every band in the slices' height hops
+from the west to the east strip (61 hops of about 700 um), and repair had left one of them as twenty
+small slew buffers, -422.1 ps at SS in func mode, where scan inputs are timed as well. The worst
+functional path was the read data OR chain from slice 7 at -213.4 ps, 128 to 145 ps a segment.
+
+P25: chains round the ring, not kept
+------------------------------------
+
+Commit fd88132 stitched the chains round the ring of strips, each side as a serpentine of its own, and
+took the OR chains' nets up with the repeater lines in the ECO. On that placement the tree builder left
+the top's port-level tree with latencies of 296.7 to 920.6 ps (P24: 182.2 to 441.5) and slews of 759 ps
+on the port's own net, and the taps came 650 to 960 ps after the port against the slices' 553 ps. The
+balancing that follows could not mend that, and global routing gave -631.7 ps at SS with hold misses
+of 334 ps at FF. The run was stopped in detailed routing. Two trials that were not committed, a tree
+over the taps without skew on purpose and a root buffer at the clk pin, gave the same tree at the clock
+stage (193.2 to 836.8 ps with the root buffer). The bands came back in 7ee065a.
+
+P24b: scan hops and OR chains in the ECO
+----------------------------------------
+
+The same stage files as P24 up to detailed routing (the global route's report is identical), and the
+ECO of ebfa2e1: a scan input that misses setup, with its source more than 180 um away, loses the
+buffers between them and gets line repeaters every 90 um or less on M4 to M7, and the OR chains' nets
+are taken up with the repeater lines. Three hops were rebuilt (751 to 755 um, 8 buffers each in place
+of 12 to 16), 1,252 and then 484 line and chain nets were routed anew, and 281 hold buffers went in.
+The ECO stopped twice on the way: once on a destroyed instance that its walk still held (69b8afa), and
+once on a kept repeater that a long-segment buffer had to precede (ebfa2e1).
+
+The final report gives setup -226.7 ps at SS (TNS -422.5 ns), all on the response broadcast from the
+distributor's send lanes into slice 0, whose eight line segments take 89 to 110 ps each; then the read
+fence's park registers into the steering (-194.6 ps). There are 0 routing violations and zero
+yield-rule violations.
+
+Own checks on P24b (``make BUILD_ROOT=build/p24 SLICE_REMAKE=0 THREADS=4 TARGETS_OUT=build/p24/targets_p24b
+targets``): insertion 510.0 ps at SS and 355.2 ps at FF, skew 80.9 ps at SS and 59.1 ps at FF, flat
+setup -226.7 ps at SS (6,046 endpoints), flat hold +1.4 ps at FF, and -1.3 ps at SS at three endpoints
+(``axi_arcache[1]`` and two more AXI inputs into the ingress slots), SLVT 27.1% at the top and 21.3% in
+the slice, channels, outline, pins and abstract as written.
+
+=============================  ==========  ==========  ==========
+Figure (SS unless noted)       P22b        P23b        P24b
+=============================  ==========  ==========  ==========
+Flow setup WNS                 -161.8 ps   -196.1 ps   -226.7 ps
+Insertion across levels        593.0 ps    656.2 ps    510.0 ps
+Skew across levels             142.4 ps    180.6 ps    80.9 ps
+Skew at FF                     115.4 ps    121.9 ps    59.1 ps
+Flat hold at FF                -16.7 ps    -24.8 ps    +1.4 ps
+Flat hold at SS                -0.5 ps     -2.4 ps     -1.3 ps
+Hold buffers in the ECO        924         1,769       281
+=============================  ==========  ==========  ==========
+
+Setup is the figure that did not come back. The broadcast into slice 0 crosses the die from the
+distributor in the east, and on P24b its segments run partly on M4; the slice's input arcs moved by the
+40 ps that its own tree got faster, and the top's taps, balanced to the slices' registers, moved with
+them, so that change is not the cause. Each new placement of the top has given this path between -190
+and -227 ps, and P22b's -137 ps at sign-off came with P19b's placement.
