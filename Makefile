@@ -277,7 +277,7 @@ scan-sim-fault:
 	@echo "scan-sim-fault: chain $(word 1,$(SCAN_FAULT)) failed alone"
 
 # the protocol models' counterexamples as one bench run of their own: they test managers that the interface
-# specification now excludes while an atomic that returns data is outstanding, and the design fails them
+# specification now excludes while an atomic that returns data is outstanding
 .PHONY: model-cases
 model-cases:
 	$(BENCH_RUN) model_cases
