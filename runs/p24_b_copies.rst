@@ -116,3 +116,69 @@ distributor in the east, and on P24b its segments run partly on M4; the slice's 
 40 ps that its own tree got faster, and the top's taps, balanced to the slices' registers, moved with
 them, so that change is not the cause. Each new placement of the top has given this path between -190
 and -227 ps, and P22b's -137 ps at sign-off came with P19b's placement.
+
+make signoff on P24b
+--------------------
+
+``make BUILD_ROOT=build/p24 SIGNOFF_JOBS=6 THREADS=8 ROUTE_UNMET=1 signoff``, started at ebfa2e1 on the
+build above. The hand-off steps found both levels up to date (the slice's global route ran again under
+the new setting and wrote the same database, so nothing after it ran). The slice's sign-off gave
+SIGNOFF PASS again (52 minutes, record 50 of 50). The top's sign-off, which read the pending list of
+f6f1d2a::
+
+    PASS  equiv        6 of 6 items passed, 399 s
+    PASS  bench        16 of 16 items passed, 974 s
+    PASS  gatesim      24 of 24 items passed, 1208 s
+    PASS  mutants      2 of 2 items passed, 1486 s
+    PASS  crossings    8 of 8 items passed, 1903 s
+    PASS  ir           2 of 2 items passed, 4156 s
+    OPEN  electrical   7 of 13 items passed, 4848 s
+            fail slew/func/SS: 6 pins over; worst repeater_10233/A 0.3631 ns (at most 0.32), repeater_10147/A 0.3495 ns
+    OPEN  slack        38 of 42 items passed, 4856 s
+            fail setup/func/SS: -0.23668 ns (at least 0), u_distributor.send_lanes[3][2]$_DFF_P_/QN to
+            u_slice0/rsp_data[466]; 5418 of 43986 endpoints miss, by 308.9 ns in all
+            fail setup/func/TT: -0.058401 ns, 77 endpoints
+            fail hold/func/FF: -0.015974 ns (at least 0), u_slice0/rdat_data[302] to
+            u_read_output.skid_data[4][302]$_DFFE_PP_/D; 1596 of 43949 endpoints miss, by 9.353 ns in all
+            (the same hold miss in the shift mode)
+    PASS  lvs          7 of 7 items passed, 5161 s
+
+with ``lock``, ``design``, ``size``, ``structure``, ``rtl``, ``coverage``, ``placement``, ``power``,
+``grid``, ``macros`` and ``corners`` passing too. Static drop is 1.34% on VDD and 1.31% on VSS.
+
+Hold at FF is the new miss. The ECO repaired hold at FF with 10 ps of margin against the slices' fast
+views and ended at +8.3 ps, and flat timing, with the slices' netlists and parasitics, reads +1.4 ps;
+sign-off reads the same slice outputs 16 ps short. On P23b the same three readings were +7.5, -24.8
+(at other endpoints) and -0.5 ps. Sign-off reads the slices' outputs earlier than the flow does by
+more than the margin now that their tree is in SLVT; the next ECO needs its hold repair judged as
+sign-off judges these outputs. The six slew pins are line and chain nets that the second line pass and
+the hold buffers' routes moved after the slew repair.
+
+Own checks in the same run: the scan shift simulations of both levels pass, and each fails on its
+planted broken chain alone; the four-state reset check and the reset-path check pass and find their
+planted faults; the target checks fail on flat timing (setup -226.7 ps at SS, hold -1.3 ps at SS) and
+pass the rest, and their planted faults are found. The models step failed because ``rumur`` was not
+installed on this machine; installed afterwards, ``make BUILD_ROOT=build/p24 model model-faults
+model-cases`` passed on the same build (the three models in 21 to 42 s each, the faults found, the
+counterexample run passing).
+
+Not run or not reported
+-----------------------
+
+* The top's ``drc``, ``routing`` and ``levels`` checks and its clock, SDC, constraint and exception
+  audits had not reported when these results landed (the DRC deck had run on 182 of the die's 664
+  windows after 90 minutes), so ``make signoff`` had not printed its verdict. The clock audits last
+  ran on P18.
+* No ECO was tried on P24b for setup or hold; the next steps below come from the paths and the wires
+  read here.
+
+Next
+----
+
+* Setup: the broadcast into slice 0 runs 150 to 165 um of wire for each 92 um segment, about 55 um of
+  it on M4 and 25 to 45 um in M5 jogs between repeaters at different heights in the strip. Repeaters
+  of one line placed at one height along the strip would leave each segment a straight run on M4 or
+  M6; this is a change for the placement stages, to be judged at global route.
+* Hold at FF: the ECO's hold repair must read the slices' outputs as sign-off does (sign-off reads them
+  16 ps shorter than the ECO), or keep that much more margin at those endpoints alone.
+* Slew: a slew check after the ECO's last routing, with buffers on the nets that it finds.

@@ -7,28 +7,30 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P23b)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P24b)](runs/rmu_routed.png)
 
 The design is **not signed off**. Both levels were laid out again on the RTL as mended after freeze
-(the slice's R and B choice, the register port's view of `rst_n`, and its `clk` side in reset; see the
-table below). The slice is routed to GDS and signed off whole: SIGNOFF PASS at commits 3a66ecf and
-f2a679d (run P23), as before at ee89d8d (P22), 9cc438e (P14) and 206f85c (P11). The top was built anew on the new
-slice views from synthesis (run P23) and, with the ECO of commit e44e905, to GDS and hand-off views
-(run P23b). It has no router violations, zero yield-rule violations, no slew or capacitance miss in
-the flow's own limits report and 32.6% SLVT. Setup misses by 196.1 ps at SS in the flow's final report
-and in flat timing (P22b: 161.8 ps), on the response broadcast from the distributor into slice 0.
-Insertion across the levels is 656.2 ps at SS against 595 ps, and skew across them 180.6 ps at SS
-(P22b: 593.0 and 142.4 ps), at the steering's registers behind the north-west tap. Flat timing misses
-hold at FF by 24.8 ps at the link response, R ready and register-port inputs. The top's sign-off of
-the timing, electrical, level, placement and layout checks on P23b gives setup -193.1 ps at SS on that
-broadcast (3,709 endpoints; P22b: -185.1 ps, 2,188), hold -0.5 ps at FF at three endpoints, TT passing,
-no slew, capacitance or fanout miss (P22b: one slew pin), and `levels`, `placement`, `routing`, `grid`,
-`ir` (1.35% static drop on VDD), `power` (427 mW), `macros`, `parasitics` and `corners` passing
-(`runs/p23_rtl_mends.rst`), and DRC and LVS pass on P23b in a run of their own. The clock, SDC,
-constraint and exception audits
-last ran on P18, and gate-level simulation, equivalence and the RTL check of the top on P19b; CI runs
-the top's bench, coverage and mutants on every landing. `make signoff` as a whole (about eight hours)
-has not been run at the present commit: its steps were run one by one for P23 and P23b.
+(see the table below), last for the stale B copies of cf0f750, with both clock trees in SLVT. The
+slice is routed to GDS and signed off whole: SIGNOFF PASS at commit 29d72e8 and again in `make
+signoff` started at ebfa2e1 (run P24), as before at 3a66ecf and f2a679d (P23). The top (run P24b, ECO of
+commit ebfa2e1) is routed to GDS and hand-off views with no router violations and zero yield-rule
+violations. It meets the clock targets across the levels for the first time: insertion 510.0 ps at
+SS and skew 80.9 ps at SS and 59.1 ps at FF (P22b: 593.0 and 142.4 ps), and flat timing meets hold at
+FF (+1.4 ps; P22b: -16.7 ps). Setup misses by 226.7 ps at SS in the flow's final report and in flat
+timing (P22b: 161.8 ps), on the response broadcast from the distributor into slice 0, whose line
+segments wander over M4 to M6 (`runs/p24_b_copies.rst`); flat timing also misses hold at SS by 1.3 ps
+at three AXI inputs. `make signoff` on P24b (slice and top hand-off, both sign-off runs and the own
+checks, started at ebfa2e1) gives the top setup -236.7 ps at SS (5,418 endpoints; P22b: -185.1 ps) and
+-58.4 ps at TT, hold -16.0 ps at FF at 1,596 endpoints (the slices' read data outputs into the R
+output's skid registers, which the ECO's timing and flat timing read met), and six pins up to 43 ps
+over the slew limit. Its `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `bench`, `coverage`,
+`mutants`, `gatesim`, `placement`, `crossings`, `power`, `grid`, `ir` (1.34% static drop on VDD),
+`macros`, `corners` and `lvs` pass. Its `drc`, `routing` and `levels` checks and the clock, SDC,
+constraint and exception audits had not reported when this landed, so the run has no verdict line
+yet; the top's DRC last passed on P23b. Of the own checks, the scan shift simulations of both
+levels, the four-state and reset-path checks and their planted faults pass; the target checks fail on
+flat timing as above, and the models step failed because the model checker was not installed on this
+machine (it passed when run again after installing it, in the same build).
 Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
@@ -44,29 +46,30 @@ RTL changes since freeze, each with its reason:
 | e66e33c | the slice's R and B choice takes, among equally near tags, the first after the last granted one, and the turn moves only with a grant | the bench's late reads and late writes beside three streaming IDs at full rate (`make late-reads`, `make late-writes`): a slice's grants fell in step with a rotation that moved at every pick, and a late answer waited for as long as the others streamed |
 | 4856bca | `rst_n` reaches the register port's `cfg_clk` logic through one more register after its synchronizer | `make reset-paths`: the synchronizer's output, which falls asynchronously, was data to `reg_ack`, `transfer_done` and `reg_rdata`, which `rst_n` does not reset, and could split them |
 | 5ecbecf | the register block's `clk` side makes no access while it is in reset | the bench's `cfg_reset` run after 4856bca: a read acknowledged in the cycle in which `rst_n` fell took the value read again after the reset |
+| cf0f750 | a slice's R or B candidate that was on show as its tag's grant came back is not shown again from the registers that keep what was on show, and its tag is chosen afresh | the bench's merged writes with B taken in every cycle (`make merged-writes`, and the end of the `merging` run): after e66e33c a merged write's later B was shown with its number from before its own grant, the return arbiter's `write_window` assertion failed, or the ID got no further B |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +10.6 ps (SS), hold +5.6 ps (FF) (P23); top routed: setup -196.1 ps (SS) in the flow's final report; flat timing setup -196.1 ps (SS, 4,429 endpoints) and +103.9 ps (FF), hold -2.4 ps (SS, 9 endpoints) and -24.8 ps (FF, 1,960 endpoints at the link response, R ready and register-port inputs) in both modes; sign-off: setup -193.1 ps (SS), hold -0.5 ps (FF, 3 endpoints), TT passes | P23, P23b |
-| Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P23 |
-| AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P23 |
-| Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P23 |
-| One ID alone | same rates | 98.9 and 98.7, 1,022 tags | bench `single_id`, P23 |
-| Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P23 |
-| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P23 |
-| Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P23 |
-| Cells | about 26,000 per slice, 16,000 top | 58,508 per slice (synthesis), top 44,966 (synthesis), 86,397 standard cells routed | P23, P23b |
-| Slice start utilization | 52% | 51.1% at global placement (`make utilization`) | P23 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P23b |
-| SLVT share | 35% of cells or less | slice 22.6%; top 32.6% routed | P23, P23b |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P23); top: sign-off DRC and LVS pass | P23, P23b |
-| Coverage | 90% of lines and branches | slice 100% and 100% (511 lines, 175 branches), top 99.8% and 99.8% (1,065 of 1,067 lines, 405 of 406 branches) | P23, CI at f2a679d |
-| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P23 at f2a679d, CI at f2a679d |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 180.6 ps skew (misses; 121.9 ps at FF) and 656.2 ps insertion at SS (misses; P22b: 142.4 and 593.0); slice alone 24.9 ps and 302.3 ps at SS | P23b |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.39%; top 1.35% on VDD and 1.32% on VSS (sign-off, ideal supplies at the M9 pins) | P23, P23b |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P23, P23b |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +16.8 ps (SS), hold +7.6 ps (P24); top routed: setup -226.7 ps (SS) in the flow's final report; flat timing setup -226.7 ps (SS, 6,046 endpoints) and +43.6 ps (FF), hold -1.3 ps (SS, 3 endpoints at AXI inputs) and +1.4 ps (FF) in both modes; sign-off (`make signoff`): setup -236.7 ps (SS) and -58.4 ps (TT), hold -16.0 ps (FF, 1,596 endpoints) | P24, P24b |
+| Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P24 |
+| AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P24 |
+| Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P24 |
+| One ID alone | same rates | 98.9 and 98.7, 1,022 tags | bench `single_id`, P24 |
+| Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P24 |
+| Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P24 |
+| Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P24 |
+| Cells | about 26,000 per slice, 16,000 top | 58,181 per slice (synthesis), top 44,190 (synthesis), 81,823 standard cells routed | P24, P24b |
+| Slice start utilization | 52% | 51.0% at global placement (`make utilization`) | P24 |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P24b |
+| SLVT share | 35% of cells or less | slice 21.3%; top 27.1% routed | P24, P24b |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P24); top: sign-off LVS passes (P24b), DRC had not reported at landing (passed on P23b) | P24, P24b |
+| Coverage | 90% of lines and branches | slice 100% and 100% (522 lines, 179 branches), top 99.8% and 99.8% (1,076 of 1,078 lines, 409 of 410 branches) | P24, CI at 69b8afa |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 19 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P24, CI at 69b8afa |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 80.9 ps skew at SS and 59.1 ps at FF, 510.0 ps insertion at SS (all pass; P22b: 142.4 and 593.0); slice alone 28.0 ps and 276.9 ps at SS | P24, P24b |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.39%; top 1.34% on VDD and 1.31% on VSS (sign-off, ideal supplies at the M9 pins) | P24, P24b |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P24, P24b |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
@@ -99,7 +102,7 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
     make LEVEL=rmu global_route        # the top on the routed slice's views, up to global routing
     make LEVEL=rmu ROUTE_UNMET=1 handoff   # a first pass of the top to GDS past a timing miss
     make targets targets-fault         # the own checks of the targets that sign-off does not measure
-    make signoff                       # every level, its sign-off run and the project's own checks
+    make THREADS=8 ROUTE_UNMET=1 signoff   # every level, its sign-off run and the project's own checks
     make xcheck                        # four-state run: no control output unknown after reset
     make reset-paths                   # no asynchronously asserted reset used as data by a register it does not clear
     make LEVEL=rmu_slice scan-sim      # shift simulation through every scan chain of a placed level
@@ -111,9 +114,11 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
 The project's own checks (`xcheck`, `reset-paths`, `scan-sim`, the target checks, the floorplan check,
 the yield-rule report) are each run once on a planted fault by a `-fault` target or a case under
 `tests/cases/`. `make signoff` runs every step even where one fails, and fails unless both levels print
-SIGNOFF PASS and every own check passes; the sign-off command itself exits 0 on SIGNOFF OPEN. The
-protocol models' counterexamples with atomics that return data run apart from the sign-off bench, and
-fail, since they test managers that the interface specification excludes. Open items stand in
+SIGNOFF PASS and every own check passes; the sign-off command itself exits 0 on SIGNOFF OPEN. While the
+top misses setup at global routing, `make signoff` needs the settings that the top was routed with
+(`THREADS=8 ROUTE_UNMET=1`), or it routes the top again. The protocol models' counterexamples with
+atomics that return data run apart from the sign-off bench (`make model-cases`), since they test
+managers that the interface specification excludes; the design passes them. Open items stand in
 `signoff/pending`.
 
 The `backpressure` run ends with late answers beside streaming IDs. In every slice a read or a
@@ -130,14 +135,16 @@ beside reads and full-line writes in every slice. The return arbiter's `write_wi
 final drain check both cases, and the RTL at commit aa38cbb fails both. `make merged-writes` runs them
 on their own.
 
-The top's mutant draw in CI at commit f2a679d catches 28 of 30 and 20 of 20 in control. Its two
+The top's mutant draw in CI at commit 69b8afa catches 28 of 30 and 20 of 20 in control. Its two
 survivors change no output. One inverts line bit 2 at the ORT info macro's write port, a field that
 the slice never reads back (the ORT reads only the merge count and number bits). The other clears one
 bit of the test for a shown R candidate strictly nearer than the choice, and for R that test is
-implied by the test for the first in turn. The slice's draw catches 28 of 30 and 20 of 20; its
-survivors stick a bit of tag 9's distance in the step of a merged write's B grant, and take the reset
-off the combine buffer's `busy` flag, kinds named after run P9. They stand as listed weaknesses of the
-bench.
+implied by the test for the first in turn. The slice's draw (P24) catches 28 of 30 and 19 of 20 in
+control. Two survivors stick a bit of tag 9's distance in the step of a merged write's B grant, and
+take the reset off the combine buffer's `busy` flag, kinds named after run P9. The third inverts
+`rcand_valid` in the mark of a stale R copy: a granted R loses its ready flag in the cycle of its grant,
+so its copy can never be shown again and the R half of the mark changes nothing that the bench sees.
+They stand as listed weaknesses of the bench.
 
 `build/` holds every output and is not committed; it may be a link to a larger disk.
 Sign-off runs take the build folder by a path under the project's root (`-D build=build/NAME`), even
