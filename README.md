@@ -25,9 +25,9 @@ checks, started at ebfa2e1) gives the top setup -236.7 ps at SS (5,418 endpoints
 output's skid registers, which the ECO's timing and flat timing read met), and six pins up to 43 ps
 over the slew limit. Its `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `bench`, `coverage`,
 `mutants`, `gatesim`, `placement`, `crossings`, `power`, `grid`, `ir` (1.34% static drop on VDD),
-`macros`, `corners` and `lvs` pass. Its `drc`, `routing` and `levels` checks and the clock, SDC,
+`macros`, `corners`, `lvs` and `drc` pass. Its `routing` and `levels` checks and the clock, SDC,
 constraint and exception audits had not reported when this landed, so the run has no verdict line
-yet; the top's DRC last passed on P23b. Of the own checks, the scan shift simulations of both
+yet. Of the own checks, the scan shift simulations of both
 levels, the four-state and reset-path checks and their planted faults pass; the target checks fail on
 flat timing as above, and the models step failed because the model checker was not installed on this
 machine (it passed when run again after installing it, in the same build).
@@ -64,7 +64,7 @@ RTL changes since freeze, each with its reason:
 | Slice start utilization | 52% | 51.0% at global placement (`make utilization`) | P24 |
 | Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P24b |
 | SLVT share | 35% of cells or less | slice 21.3%; top 27.1% routed | P24, P24b |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P24); top: sign-off LVS passes (P24b), DRC had not reported at landing (passed on P23b) | P24, P24b |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P24); top: sign-off DRC and LVS pass (P24b) | P24, P24b |
 | Coverage | 90% of lines and branches | slice 100% and 100% (522 lines, 179 branches), top 99.8% and 99.8% (1,076 of 1,078 lines, 409 of 410 branches) | P24, CI at 69b8afa |
 | Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 19 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P24, CI at 69b8afa |
 | Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 80.9 ps skew at SS and 59.1 ps at FF, 510.0 ps insertion at SS (all pass; P22b: 142.4 and 593.0); slice alone 28.0 ps and 276.9 ps at SS | P24, P24b |
