@@ -165,12 +165,31 @@ installed on this machine; installed afterwards, ``make BUILD_ROOT=build/p24 mod
 model-cases`` passed on the same build (the three models in 21 to 42 s each, the faults found, the
 counterexample run passing).
 
-Not run or not reported
------------------------
+The rest of the top's run, after the first landing of these results::
 
-* The top's ``routing`` and ``levels`` checks and its clock, SDC, constraint and exception audits had
-  not reported when these results landed, so ``make signoff`` had not printed its verdict. The clock
-  audits last ran on P18.
+    PASS  exceptions   3 of 3 items passed, 8661 s
+    FAIL  clocks       14 of 16 items passed, 8662 s
+            fail slew/func/TT: 64.45 ps (at most 60), u_read_fence.park_payload[2][0]$_DFFE_PP_/CLK; 7 of 16664 pins over
+            (the same in the shift mode)
+    PASS  constrained  19 of 19 items passed, 8662 s
+    PASS  sdc          21 of 21 items passed, 8663 s
+    PASS  routing      6 of 6 items passed, 9337 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       38 of 46 items passed, 0 s
+            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): bench_late_read_cycles, ...
+            fail power_mw: 426.51, recorded as 76.076 (within 1.52)
+            fail die_area_um2: 3.2654e+05, recorded as 3.1079e+05 (within 6.22e+03)
+    SIGNOFF FAIL rmu (not signed off): 26 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+    signoff: failed: own-checks rmu-signoff
+
+Port skew passes at every corner (45.0 ps at SS against 50 ps; P18: 91.6 ps). The clock slew at TT
+misses at seven of the read fence's park registers. The record fails because the top's figures in
+``runs/signoff.csv`` come from an older layout and lack the late-answer figures: a whole top run with
+``--record`` writes them. ``make signoff`` took 3 h 40 min.
+
+Not run
+-------
+
 * No ECO was tried on P24b for setup or hold; the next steps below come from the paths and the wires
   read here.
 
@@ -183,4 +202,6 @@ Next
   M6; this is a change for the placement stages, to be judged at global route.
 * Hold at FF: the ECO's hold repair must read the slices' outputs as sign-off does (sign-off reads them
   16 ps shorter than the ECO), or keep that much more margin at those endpoints alone.
-* Slew: a slew check after the ECO's last routing, with buffers on the nets that it finds.
+* Slew: a slew check after the ECO's last routing, with buffers on the nets that it finds, and the
+  read fence's gated clock nets, whose registers see 64 ps of clock slew at TT, given a tree.
+* A whole top sign-off run with ``--record``, so that the top's figures are recorded for this layout.

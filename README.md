@@ -24,10 +24,14 @@ checks, started at ebfa2e1) gives the top setup -236.7 ps at SS (5,418 endpoints
 -58.4 ps at TT, hold -16.0 ps at FF at 1,596 endpoints (the slices' read data outputs into the R
 output's skid registers, which the ECO's timing and flat timing read met), and six pins up to 43 ps
 over the slew limit. Its `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `bench`, `coverage`,
-`mutants`, `gatesim`, `placement`, `crossings`, `power`, `grid`, `ir` (1.34% static drop on VDD),
-`macros`, `corners`, `lvs` and `drc` pass. Its `routing` and `levels` checks and the clock, SDC,
-constraint and exception audits had not reported when this landed, so the run has no verdict line
-yet. Of the own checks, the scan shift simulations of both
+`mutants`, `gatesim`, `placement`, `crossings`, `power` (426.5 mW), `grid`, `ir` (1.34% static drop on VDD),
+`macros`, `corners`, `lvs`, `drc`, `routing`, `levels`, `sdc`, `constrained` and `exceptions` pass,
+and port skew passes (45.0 ps at SS against 50; P18: 91.6). The top's verdict is SIGNOFF FAIL: beside
+slack and electrical (open), `clocks` fails on the clock slew at TT (64.45 ps against 60 ps at 7 of
+16,664 register clock pins, the read fence's park registers) and `record` on the top's figures in
+`runs/signoff.csv`, which were recorded on an older layout (die 310,790 um2, 76 mW against 426.5 mW
+now) and lack the late-answer figures; a whole top run with `--record` writes them. `make signoff`
+ended in 3 h 40 min and failed on the top's sign-off and the own checks. Of the own checks, the scan shift simulations of both
 levels, the four-state and reset-path checks and their planted faults pass; the target checks fail on
 flat timing as above, and the models step failed because the model checker was not installed on this
 machine (it passed when run again after installing it, in the same build).
