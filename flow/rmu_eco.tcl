@@ -29,6 +29,7 @@ set clock_input_slew 280.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_repeater_master [[ord::get_db] findMaster $clock_tap_buffer]
 set clock_repeaters 0
+set clock_repeater_nets {}
 foreach inst [$block getInsts] {
   if {![string match clock_tap_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
     continue
@@ -70,12 +71,17 @@ foreach inst [$block getInsts] {
     set y [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend clock_repeater_nets [$out getName]
     set feed $out
   }
   $input connect $feed
   $inst setDoNotTouch $kept
   $first_net setDoNotTouch $kept_net
   puts "eco: [$inst getName] fed through [expr {$steps - 1}] tap buffers over [format %.0f $distance] um"
+}
+# the new nets feed buffers alone, so they are trunk nets and keep to the trunks' layers
+if {$clock_repeater_nets ne {}} {
+  hold_net_layers $clock_layers $clock_repeater_nets
 }
 set eco_edits [expr {$eco_edits + $clock_repeaters}]
 
@@ -93,6 +99,55 @@ proc route_and_extract {} {
 if {$clock_repeaters > 0} {
   route_and_extract
 }
+
+# Long tree branches as sign-off times them
+# Sign-off's extraction gives a long straight piece of wire as one resistor (3,172 ohm on one net), where
+# the flow's gives it in pieces of about 50 ohm, and it times such a branch later. On the routed top of
+# run P24b the two tree nets under the south trunk's end that run about 290 um to a buffer, beside a
+# second load, took 26 and 30 ps longer at FF in sign-off's parasitics than in the flow's (59.9 and
+# 56.7 ps), while every other tree net agreed within 8 ps, the 359 um trunk to that end among them. The
+# south-west registers behind one of them were clocked that much later at sign-off, and hold missed by
+# 16 ps at FF at 1,596 of them (the slices' read data into the R output's skid registers), where the
+# ECO's own repair had left +8 ps. Repeaters on those two nets (run P24c) brought the views together
+# but made the branches 23 ps later, and the 1,091 hold buffers that followed crowded the south strip's
+# lines (setup -263.8 ps at SS against -226.7). Here each trunk net with more than one load, one of them
+# further than clock_branch_reach um from its driver, is timed in the ECO with its wire delay raised by
+# clock_branch_derate on late clock paths, so that the repairs and choices below see these branches as
+# sign-off does: with 1.5 on P24b's two nets the flow read 112.4 ps for the worse stage, as sign-off
+# did, and 16.5 ns of hold misses at FF against sign-off's 16.6. The constraints that sign-off reads are
+# not changed. The derate is set again after each reading of the constraints.
+set clock_branch_reach 200.0
+set clock_branch_derate 1.5
+set branch_nets {}
+foreach net [trunk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set loads 0
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    lassign [$iterm getAvgXY] found x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $clock_branch_reach} {
+      set far 1
+    }
+  }
+  if {$loads > 1 && $far} {
+    lappend branch_nets [$net getName]
+  }
+}
+proc derate_branches {} {
+  if {$::branch_nets ne {}} {
+    set_timing_derate -late -clock -net_delay $::clock_branch_derate [get_nets $::branch_nets]
+  }
+}
+derate_branches
+puts "eco: [llength $branch_nets] long tree branches timed with a late wire derate of $clock_branch_derate: [join $branch_nets {, }]"
 
 # Taps balanced again on the extracted wires
 # The clock stage balanced the taps against the slices' registers on placement estimates. On the routed,
@@ -277,6 +332,56 @@ proc reroute_trunks {{neighbours 0}} {
 }
 set eco_edits [expr {$eco_edits + [reroute_trunks]}]
 
+# Gated clock nets off the lower layers
+# A clock gate's net without a tree of its own is routed on the signal layers. On the routed top of run
+# P24b the 13 park registers behind one of the read fence's gates, 41 um apart, hung on 2.9 kohm of M2
+# and M3 wire, and sign-off read 64.45 ps of clock slew at TT against the 60 ps allowed (the flow read
+# 78 ps at SS). Each gate's net whose registers see more than gated_slew_release ps at SS loses its wires
+# and is routed anew on the lines' layers, whose resistance is a half to a third of theirs.
+set gated_slew_release 45.0
+proc reroute_gated {} {
+  global block line_layers gated_slew_release
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $gated_slew_release} {
+        lappend gated $net
+        break
+      }
+    }
+  }
+  if {$gated ne {}} {
+    hold_net_layers $line_layers [lmap net $gated {$net getName}]
+    foreach net $gated {
+      odb::dbWire_destroy [$net getWire]
+      set driver [$net getFirstOutput]
+      set inst [$driver getInst]
+      set kept [$inst isDoNotTouch]
+      set kept_net [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      $driver disconnect
+      $driver connect $net
+      $inst setDoNotTouch $kept
+      $net setDoNotTouch $kept_net
+    }
+    route_and_extract
+  }
+  puts "eco: [llength $gated] gated clock nets over $gated_slew_release ps routed anew on $line_layers"
+  return [llength $gated]
+}
+
 # Line nets off the lower layers
 # On the routed top of run P19b, 6,270 of the 10,830 repeater line nets had more than 5 um of wire on M1
 # to M3, 54 um on average, and a 90 um segment took 100 to 135 ps at SS. A line net with more than
@@ -348,6 +453,8 @@ proc reroute_lines {} {
   puts "eco: [llength $lines_rerouted] line nets routed anew on $line_layers"
   return [llength $lines_rerouted]
 }
+set eco_edits [expr {$eco_edits + [reroute_gated]}]
+
 # Long scan hops
 # The chains are stitched in bands across the die, so in the slices' height each band hops between the
 # west and east strips. On the routed top of run P24 repair had left one such hop as twenty small slew
@@ -535,39 +642,59 @@ unset_dont_use $hold_buffers
 # slew_release gets buffers like the driver at even steps of at most long_step um on the straight way
 # from the driver, and the new nets are routed with the hold buffers.
 set long_step 100.0
-set long_buffers 0
-foreach name $released {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+# The buffers are the driver's own master where that is a buffer, else the lines' repeater
+proc buffer_slow_loads {net_names {min_distance 0.0}} {
+  global block dbu slew_release long_step scan_hop_buffer
+  set added 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       continue
     }
-    set target [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set pin [get_pins $target]
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $slew_release} {
-      continue
+    set buffer_cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $buffer_cell]} {
+      set buffer_cell $scan_hop_buffer
     }
-    lassign [$iterm getAvgXY] found load_x load_y
-    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($distance / $long_step)) - 1)}]
-    # a kept load, such as a line's repeater, is freed for the edit
-    set load_inst [$iterm getInst]
-    set kept_load [$load_inst isDoNotTouch]
-    $load_inst setDoNotTouch 0
-    for {set k $count} {$k >= 1} {incr k -1} {
-      set x [expr {($driver_x + ($load_x - $driver_x) * $k / double($count + 1)) / $dbu}]
-      set y [expr {($driver_y + ($load_y - $driver_y) * $k / double($count + 1)) / $dbu}]
-      set buffer [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $target \
-        -location [list $x $y] -buffer_name long_buffer -net_name long_buffer_net]
-      set target [list [get_full_name $buffer]/A]
-      incr long_buffers
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set kept_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set target [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins $target]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $slew_release} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+      if {$distance < $min_distance} {
+        puts [format "eco: %s, %.0f um to %s, too near its driver for buffers on the way" $name $distance [get_full_name $pin]]
+        continue
+      }
+      set count [expr {max(1, int(ceil($distance / $long_step)) - 1)}]
+      # a kept load, such as a line's repeater, is freed for the edit
+      set load_inst [$iterm getInst]
+      set kept_load [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      for {set k $count} {$k >= 1} {incr k -1} {
+        set x [expr {($driver_x + ($load_x - $driver_x) * $k / double($count + 1)) / $dbu}]
+        set y [expr {($driver_y + ($load_y - $driver_y) * $k / double($count + 1)) / $dbu}]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $target \
+          -location [list $x $y] -buffer_name long_buffer -net_name long_buffer_net]
+        set target [list [get_full_name $buffer]/A]
+        incr added
+      }
+      $load_inst setDoNotTouch $kept_load
+      puts [format "eco: %s, %.0f um to %s, %d buffers" $name $distance [get_full_name $pin] $count]
     }
-    $load_inst setDoNotTouch $kept_load
-    puts [format "eco: %s, %.0f um to %s, %d buffers" $name $distance [get_full_name $pin] $count]
+    $net setDoNotTouch $kept_net
   }
+  return $added
 }
+set long_buffers [buffer_slow_loads $released]
 
 set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
 foreach name $released {
@@ -584,6 +711,7 @@ puts "eco: [llength $released] kept nets released for slew repair, $slew_cells c
 # the constraints are read again first: on run P19b a tap fed through 313 um raised the mean, and the
 # final report found hold misses of up to 41.6 ps at FF at the R data outputs that this repair had not seen.
 load_constraints
+derate_branches
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 # Routing the hold buffers moves wires that the repair timed: on run P19b hold at FF went from +7.1 ps
@@ -596,6 +724,7 @@ route_and_extract
 # -162.9 ps to -191.7 ps. The line nets are judged again on the routed buffers.
 set eco_edits [expr {$eco_edits + [reroute_lines]}]
 load_constraints
+derate_branches
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set eco_edits [expr {$eco_edits + $hold_cells}]
@@ -612,3 +741,38 @@ foreach round {1 2} {
     break
   }
 }
+
+# Slew after the last routes
+# The slew repair above comes before the second pass of line reroutes and before the hold buffers are
+# routed, and the nets that those steps move were not judged again: sign-off of run P24b found six pins
+# over the 320 ps limit at SS, up to 363 ps at repeater_10233/A, where the flow's own report had one.
+# Repair runs again on the last extracted wires, without the hold buffers, and then each load still over
+# slew_release and at least half a long_step from its driver gets buffers along the way, as above; the
+# new cells are routed. Buffers at nearer loads help nothing: on run P24c four of them went in 1 to 6 um
+# from a driver whose net had 545 ps, and their inputs had the same.
+set cells_before [llength [$block getInsts]]
+set_dont_use $hold_buffers
+repair_design -slew_margin 5
+unset_dont_use $hold_buffers
+set last_repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_release} {
+      lappend slow_nets [$net getName]
+      break
+    }
+  }
+}
+set last_slew_buffers [buffer_slow_loads $slow_nets [expr {$long_step / 2}]]
+set eco_edits [expr {$eco_edits + $last_repair_cells + $last_slew_buffers}]
+puts "eco: $last_repair_cells cells from repair on the last routes, then [llength $slow_nets] nets over $slew_release ps, $last_slew_buffers buffers added"
+# repair also resizes cells in place, so the last cells are placed and routed whatever the counts
+route_and_extract
