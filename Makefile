@@ -305,13 +305,15 @@ merged-writes:
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 # parallel checks of each sign-off run; the top's DRC alone takes about 12 GB
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, for the run of record
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.failed; \
 	step() { name=$$1; shift; echo "=== $$name: started $$(date +%T)"; \
 	  "$$@" > "$(SIGNOFF_OUT)/$$name.log" 2>&1 || touch "$(SIGNOFF_OUT)/$$name.failed"; \
 	  echo "=== $$name: ended $$(date +%T)"; tail -n 3 "$(SIGNOFF_OUT)/$$name.log"; }; \
-	verdict() { signoff run signoff/$$1.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)/$$1 -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_OUT)/$$1.verdict; \
+	verdict() { signoff run signoff/$$1.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_OUT)/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(SIGNOFF_OUT)/$$1.verdict; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$1.verdict; }; \
 	checks() { failed=0; \
 	  $(MAKE) TARGETS_OUT=$(BUILD_ROOT)/targets targets || failed=1; \
