@@ -482,3 +482,36 @@ stage did not produce the figure.
      - 0
      - 218,803 / 67% (slices included)
      - :doc:`p24_b_copies`
+   * - P24c
+     - top
+     - (ECO trial)
+     - GDS (P24b through routing; the ECO feeds the two long tree branches through repeaters)
+     - -264
+     - --
+     - -2.8
+     - 0
+     - 0
+     - --
+     - :doc:`p24e_branch_timing`
+   * - P24d
+     - top
+     - 2a01f28
+     - GDS, views, the top's sign-off (P24b through routing; the ECO times the long tree branches as sign-off does)
+     - -255
+     - -469
+     - +1.4
+     - 0
+     - 0
+     - 218,895 / 67% (slices included)
+     - :doc:`p24e_branch_timing`
+   * - P24e
+     - top
+     - (ECO trial)
+     - ECO stopped after its final report (3,847 routing violations left)
+     - -264
+     - -457
+     - +1.0
+     - 0
+     - 3,847
+     - --
+     - :doc:`p24e_branch_timing`
