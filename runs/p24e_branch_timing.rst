@@ -57,6 +57,32 @@ inputs, and the read fence's park registers behind ``u_read_fence._1145_`` saw 7
 SS: taken up to M4 to M7 that net came out 71 um long against 63 um before, with more vias. Not signed
 off.
 
+Sign-off of P24d
+----------------
+
+``signoff run signoff/rmu.toml -D build=build/p24 --out build/p24/signoff/rmu -j 8 --record`` at
+93d7a6a (the ECO of 2a01f28), 10,047 s, beside the own checks on the same build::
+
+    OPEN  slack        37 of 42 items passed
+            fail setup/func/SS: -0.26727 ns, u_distributor.send_lanes[1][1]$_DFF_P_/QN to
+                 u_slice0/rsp_data[245]; 5806 of 43986 endpoints miss, by 346.5 ns in all
+            fail setup/func/TT: -0.097251 ns ... 95 of 43986 endpoints miss, by 1.496 ns in all
+            fail setup/func/FF: -0.002016 ns ... 1 of 43986 endpoints miss
+            fail hold/func/FF: -0.007991 ns, u_slice1/req_atomic_credit to
+                 u_steering.atomic_credit_pulse[1]$_SDFF_PP0_/D; 11 of 43949 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst repeater_10233/A 0.3624 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed   (clock slew at TT 56.567 ps, port skew 44.6 ps at SS)
+    SIGNOFF OPEN rmu (not signed off): 27 passed; open: slack, electrical
+
+The hold miss of P24b at the R output's skid registers is gone; the 11 endpoints left sit under the
+north-west tap, whose branches the two extractions read within the derate's threshold. The slew misses
+are the same line segments as on P24b, which the flow reads under 285 ps. Power 426.8 mW, static drop
+1.34% on VDD, DRC (664 windows), LVS and the routing check pass. Own checks on this build: insertion
+510.1 ps and skew 81.1 ps at SS, 355.4 and 59.2 ps at FF; flat setup -254.7 ps at SS (6,208
+endpoints) and flat hold -1.4 ps at SS at three AXI inputs; scan shift of both levels, four-state,
+reset-path and model checks and their planted faults pass.
+
 P24e: a tree buffer for the slow gate nets, a tighter last slew pass (dropped)
 ------------------------------------------------------------------------------
 

@@ -7,34 +7,41 @@ and returns the link's responses as AXI read data and write responses in same-ID
 cycle each way with 1,024 tags outstanding. It is built for ASAP7 at 1.0 GHz as eight hardened slice
 partitions (`rmu_slice`, each with four 256x64 and two 128x64 SRAMs) and a top (`rmu`).
 
-![The top routed: eight slices between the north and south strips (run P24b)](runs/rmu_routed.png)
+![The top routed: eight slices between the north and south strips (run P24d)](runs/rmu_routed.png)
 
 The design is **not signed off**. Both levels were laid out again on the RTL as mended after freeze
 (see the table below), last for the stale B copies of cf0f750, with both clock trees in SLVT. The
 slice is routed to GDS and signed off whole: SIGNOFF PASS at commit 29d72e8 and again in `make
-signoff` started at ebfa2e1 (run P24), as before at 3a66ecf and f2a679d (P23). The top (run P24b, ECO of
-commit ebfa2e1) is routed to GDS and hand-off views with no router violations and zero yield-rule
-violations. It meets the clock targets across the levels for the first time: insertion 510.0 ps at
-SS and skew 80.9 ps at SS and 59.1 ps at FF (P22b: 593.0 and 142.4 ps), and flat timing meets hold at
-FF (+1.4 ps; P22b: -16.7 ps). Setup misses by 226.7 ps at SS in the flow's final report and in flat
-timing (P22b: 161.8 ps), on the response broadcast from the distributor into slice 0, whose line
-segments wander over M4 to M6 (`runs/p24_b_copies.rst`); flat timing also misses hold at SS by 1.3 ps
-at three AXI inputs. `make signoff` on P24b (slice and top hand-off, both sign-off runs and the own
-checks, started at ebfa2e1) gives the top setup -236.7 ps at SS (5,418 endpoints; P22b: -185.1 ps) and
--58.4 ps at TT, hold -16.0 ps at FF at 1,596 endpoints (the slices' read data outputs into the R
-output's skid registers, which the ECO's timing and flat timing read met), and six pins up to 43 ps
-over the slew limit. Its `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `bench`, `coverage`,
-`mutants`, `gatesim`, `placement`, `crossings`, `power` (426.5 mW), `grid`, `ir` (1.34% static drop on VDD),
-`macros`, `corners`, `lvs`, `drc`, `routing`, `levels`, `sdc`, `constrained` and `exceptions` pass,
-and port skew passes (45.0 ps at SS against 50; P18: 91.6). The top's verdict is SIGNOFF FAIL: beside
-slack and electrical (open), `clocks` fails on the clock slew at TT (64.45 ps against 60 ps at 7 of
-16,664 register clock pins, the read fence's park registers) and `record` on the top's figures in
-`runs/signoff.csv`, which were recorded on an older layout (die 310,790 um2, 76 mW against 426.5 mW
-now) and lack the late-answer figures; a whole top run with `--record` writes them. `make signoff`
-ended in 3 h 40 min and failed on the top's sign-off and the own checks. Of the own checks, the scan shift simulations of both
-levels, the four-state and reset-path checks and their planted faults pass; the target checks fail on
-flat timing as above, and the models step failed because the model checker was not installed on this
-machine (it passed when run again after installing it, in the same build).
+signoff` started at ebfa2e1 (run P24), as before at 3a66ecf and f2a679d (P23). The top (run P24d, the
+ECO of commit 2a01f28 on P24b's routed database) is routed to GDS and hand-off views with no router
+violations and zero yield-rule violations, and meets the clock targets across the levels: insertion
+510.1 ps at SS and 355.4 ps at FF, skew 81.1 ps at SS and 59.2 ps at FF (P22b: 593.0 and 142.4 ps).
+
+Sign-off's extraction reads the two long tree branches under the south trunk's end 26 to 30 ps later
+than the flow's does, which hid a hold miss at FF from the flow on P24b (16.0 ps at 1,596 endpoints,
+the slices' read data into the R output's skid registers). The ECO now times those branches as
+sign-off does, and its hold repair met that miss (`runs/p24e_branch_timing.rst`). The top's whole
+sign-off run on P24d (at 2a01f28, with `--record`) gives: hold at FF -8.0 ps at 11 endpoints (slice 1's
+credit outputs into the steering, under the north-west tap, where the two extractions differ by less),
+setup -267.3 ps at SS (5,806 endpoints; P24b -236.7 ps, P22b -185.1 ps), -97.3 ps at TT (95 endpoints;
+P24b -58.4 ps) and -2.0 ps at FF at one endpoint, all on the response broadcast from the distributor
+into slice 0, and five pins up to 362.4 ps against the 320 ps slew limit (P24b: six, up to 363.1 ps).
+The 1,339 hold buffers that the repair put in the south strip crowd the lines that cross it: the flow's
+setup went from -226.7 ps (P24b) to -254.8 ps. So P24d is behind P24b on setup and ahead of it on hold.
+Its verdict is SIGNOFF OPEN (slack and electrical open under their rows in `signoff/pending`): the
+other 27 checks pass, among them `equiv`, `bench`, `coverage`, `mutants` (28 of 30, 20 of 20 in
+control), `gatesim`, `crossings`, `power` (426.8 mW), `ir` (1.34% static drop on VDD), `drc`, `lvs`,
+`routing`, `levels`, `sdc`, `constrained`, `exceptions` and `clocks`, whose clock slew at TT now passes
+(56.6 ps against 60; P24b 64.45 ps) with the read fence's gate nets routed anew on M4 to M7, and whose
+port skew passes (44.6 ps at SS against 50). The run wrote the top's figures to `runs/signoff.csv`.
+The own checks on the same build pass but for flat timing: setup -254.7 ps at SS (6,208 endpoints) and
+hold -1.4 ps at SS at three AXI inputs into the ingress slots in both modes, setup and hold at FF
+passing (`make targets`); the planted faults of the target checks, the four-state and reset-path
+checks and their faults, the scan shift simulations of both levels and their broken chains, the
+models, their faults and their counterexamples on the design pass. `make signoff` as a whole last ran
+on P24b (started at ebfa2e1, 3 h 40 min). On P24d the top's whole sign-off run and the own checks ran
+step by step on one build, with the slice's sign-off of that `make signoff` run, whose slice layout
+and views make finds unchanged; a whole `make signoff` on P24d was not run.
 Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit c4d497d (the atomic path, merged in c55c4da). From here an RTL
@@ -56,7 +63,7 @@ RTL changes since freeze, each with its reason:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS corner | slice signed off: setup +16.8 ps (SS), hold +7.6 ps (P24); top routed: setup -226.7 ps (SS) in the flow's final report; flat timing setup -226.7 ps (SS, 6,046 endpoints) and +43.6 ps (FF), hold -1.3 ps (SS, 3 endpoints at AXI inputs) and +1.4 ps (FF) in both modes; sign-off (`make signoff`): setup -236.7 ps (SS) and -58.4 ps (TT), hold -16.0 ps (FF, 1,596 endpoints) | P24, P24b |
+| Clock | 1.0 GHz, SS corner | slice signed off: setup +16.8 ps (SS), hold +7.6 ps (P24); top routed: setup -254.8 ps (SS) in the flow's final report; flat timing setup -254.7 ps (SS, 6,208 endpoints) and +13.6 ps (FF), hold -1.4 ps (SS, 3 endpoints at AXI inputs) and +0.7 ps (FF) in both modes; top sign-off: setup -267.3 ps (SS), -97.3 ps (TT) and -2.0 ps (FF, one endpoint), hold -8.0 ps (FF, 11 endpoints) | P24, P24d |
 | Link request words | 98 per 100 cycles or more | 99.4 | bench `workload`, P24 |
 | AXI R beats and B responses | 98 per 100 cycles or more | 99.8 | bench `workload`, P24 |
 | Tags outstanding | 1,000 or more | 1,016 | bench `workload`, P24 |
@@ -64,16 +71,16 @@ RTL changes since freeze, each with its reason:
 | Read or full write to link | 8 cycles or fewer | 8 | bench `latency`, P24 |
 | Link response to AXI R | 10 cycles or fewer | 10 | bench `latency`, P24 |
 | Freed tag reissued | next cycle | on the link 3 cycles after the freeing R beat | bench `latency`, P24 |
-| Cells | about 26,000 per slice, 16,000 top | 58,181 per slice (synthesis), top 44,190 (synthesis), 81,823 standard cells routed | P24, P24b |
+| Cells | about 26,000 per slice, 16,000 top | 58,181 per slice (synthesis), top 44,190 (synthesis), 82,887 standard cells routed | P24, P24d |
 | Slice start utilization | 52% | 51.0% at global placement (`make utilization`) | P24 |
-| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P24b |
-| SLVT share | 35% of cells or less | slice 21.3%; top 27.1% routed | P24, P24b |
-| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P24); top: sign-off DRC and LVS pass (P24b) | P24, P24b |
-| Coverage | 90% of lines and branches | slice 100% and 100% (522 lines, 179 branches), top 99.8% and 99.8% (1,076 of 1,078 lines, 409 of 410 branches) | P24, CI at 69b8afa |
-| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 19 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P24, CI at 69b8afa |
-| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 80.9 ps skew at SS and 59.1 ps at FF, 510.0 ps insertion at SS (all pass; P22b: 142.4 and 593.0); slice alone 28.0 ps and 276.9 ps at SS | P24, P24b |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.39%; top 1.34% on VDD and 1.31% on VSS (sign-off, ideal supplies at the M9 pins) | P24, P24b |
-| Yield rules | zero violations on every routed database | slice: zero; top: zero | P24, P24b |
+| Outline | about 2:1, channels 12 um or less | 788.4 x 414.18 um (1.90:1), channels 8.03 um (`make outline`, routed top) | P24d |
+| SLVT share | 35% of cells or less | slice 21.3%; top 26.5% routed | P24, P24d |
+| DRC and LVS | clean | slice: sign-off DRC and LVS pass (P24); top: sign-off DRC and LVS pass (P24d) | P24, P24d |
+| Coverage | 90% of lines and branches | slice 100% and 100% (522 lines, 179 branches), top 99.8% and 99.8% (1,076 of 1,078 lines, 409 of 410 branches) | P24, P24d |
+| Bench mutants (sign-off bar) | 85% of 30, 70% of 20 in control | slice 28 of 30, 19 of 20 (two more proved equivalent); top 28 of 30, 20 of 20 | P24, P24d |
+| Clock skew and insertion | 100 ps, 595 ps | across levels on the routed top: 81.1 ps skew at SS and 59.2 ps at FF, 510.1 ps insertion at SS (all pass; P22b: 142.4 and 593.0); slice alone 28.0 ps and 276.9 ps at SS | P24, P24d |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.39%; top 1.34% on VDD and 1.33% on VSS (sign-off, ideal supplies at the M9 pins) | P24, P24d |
+| Yield rules | zero violations on every routed database | slice: zero; top: zero | P24, P24d |
 
 The cell counts are about twice the estimates; the plan (doc/plan.rst, Size) explains why and gives
 the corrected planned sizes. Figures that rest on the SRAM models are estimates, since those models are
@@ -107,6 +114,7 @@ and the machine's `signoff` command, which is the project's sign-off. `make mode
     make LEVEL=rmu ROUTE_UNMET=1 handoff   # a first pass of the top to GDS past a timing miss
     make targets targets-fault         # the own checks of the targets that sign-off does not measure
     make THREADS=8 ROUTE_UNMET=1 signoff   # every level, its sign-off run and the project's own checks
+    make THREADS=8 ROUTE_UNMET=1 SIGNOFF_RECORD=--record signoff   # the same, recording the figures
     make xcheck                        # four-state run: no control output unknown after reset
     make reset-paths                   # no asynchronously asserted reset used as data by a register it does not clear
     make LEVEL=rmu_slice scan-sim      # shift simulation through every scan chain of a placed level
@@ -139,7 +147,7 @@ beside reads and full-line writes in every slice. The return arbiter's `write_wi
 final drain check both cases, and the RTL at commit aa38cbb fails both. `make merged-writes` runs them
 on their own.
 
-The top's mutant draw in CI at commit 69b8afa catches 28 of 30 and 20 of 20 in control. Its two
+The top's mutant draw in CI at commit 93d7a6a and in its sign-off on P24d catches 28 of 30 and 20 of 20 in control. Its two
 survivors change no output. One inverts line bit 2 at the ORT info macro's write port, a field that
 the slice never reads back (the ORT reads only the merge count and number bits). The other clears one
 bit of the test for a shown R candidate strictly nearer than the choice, and for R that test is
